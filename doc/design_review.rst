@@ -1,0 +1,176 @@
+=========================
+Kauai-DPD design review
+=========================
+
+The plan was reviewed against the specification alone, by working concrete cases
+through it and recomputing its budgets. Only faults shown by a failing case were
+kept. Every fix below is in the Kauai-DPD plan and the Kauai-DPD interface.
+
+Testbench runs are named here by what they do. Their ``+test=`` names are added to
+the last column once the testbench's run list is fixed.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An 8-word lane FIFO that starts reading at a fill of 4 is seen as 8 to 10 full
+       from the write side, because of the two synchronizer delays. It reports full at
+       the first start, drops a host word and flags overflow.
+     - serious
+     - 16 words with 5-bit Gray pointers, start at a fill of 4
+     - bench run with sustained traffic on all four lanes from reset at different
+       lane_clk phases, with no lost word and no overflow flag
+   * - R2
+     - A reset of one FIFO side alone breaks the stream. After a core reset the write
+       pointer jumps by several Gray bits and the reader replays old words. After a
+       lane reset the writer sees a false full and drops words.
+     - serious
+     - each side's reset is synchronized into the other clock, both pointers are held
+       until both sides are out of reset, priming restarts, and the minimum reset
+       lengths cover the other clock
+     - bench run with each reset alone in mid-traffic at its minimum length, output
+       compared with the model
+   * - R3
+     - The record parity follows the core cycle in which the capture command lands, so
+       half of all captures pair each error with a symbol 25 positions away. Host gaps
+       also move the FIFO residence for good.
+     - serious
+     - free-running core toggle with ``cap_phase``, FIFO written every cycle with the
+       valid as a bit, calibration after power-up and resets
+     - bench run with captures in both parities and with host gaps, each record
+       checked against the sample that the monitor model gives for it
+   * - R4
+     - A gap in ``mon_valid`` shifts every later sample, and with an offset ``A`` the
+       last ``A`` records read samples that were never captured.
+     - serious
+     - samples written every obs cycle with ``mon_valid`` in bit 12, records 0 to
+       ``511 - A`` processed, invalid samples skipped
+     - bench run of batches with monitor gaps and nonzero offsets, up to the largest
+       (vector cases ``offset_gaps`` and ``offset_max``), against the model
+   * - R5
+     - A truncating shift biases the update. At step 11 every error maps to -1 or 0,
+       so the entries only fall until they saturate.
+     - serious
+     - rounding to nearest, and only steps 1 to 11 accepted (PSLVERR otherwise)
+     - bench run of zero-mean batches at steps 1 and 11 (``zero_step1``,
+       ``zero_step11``) with no drift, and an out-of-range STEP write
+   * - R6
+     - The top cannot start at 52% in the outline as drawn. Its own cells over its free
+       area give 13%, and counting lanes and SRAMs gives 76%.
+     - serious
+     - utilization defined for each level, with the tower width taken from 52%
+     - the project's utilization script at placement, both levels
+   * - R7
+     - A 50 x 126 um lane cannot hold the lane at 50%. The estimated cell area of
+       about 3,600 um2 is 57% of it before hold buffers and growth.
+     - serious
+     - lane 54 x 134 um, die 288 x 144 um, both resized from the first synthesis
+     - first synthesis cell area in the plan, and the lane's placed utilization
+   * - R8
+     - The SRAM inputs alone overrun the top's hold-buffer budget. 754 inputs at two
+       to three buffers each need 88 to 132 um2, against about 110 um2.
+     - serious
+     - shared master address, data and mask nets, tied unused bits, SRAM clock pins
+       tapped about 40 ps early
+     - the project's hold-buffer share script at the top after the clock tree and
+       after routing
+   * - R9
+     - Windows of 80 ps in each level do not nest inside 100 ps across levels. A lane
+       view timed with the port's driving cell adds about 25 ps, which gives 105 ps.
+     - minor
+     - core_clk within 60 ps in each level, lane views without ``set_driving_cell``,
+       one corner a session
+     - cross-level core_clk skew in the flat timing run
+   * - R10
+     - An APB access to the single-port capture SRAM collides with a capture, and a
+       master entry written after a push leaves the lane table stale.
+     - minor
+     - one busy flag over capture, batch and push, PSLVERR for windows and commands
+       while busy, master entries reach the lane only by PUSH
+     - bench run with APB accesses during capture, batch and push, checked for
+       PSLVERR and unchanged results
+   * - R11
+     - A table load takes about 12 core cycles, not 8, so a push takes about 2,300
+       cycles.
+     - minor
+     - figures corrected
+     - push time measured in the adaptation run
+   * - R12
+     - The kit's register-file models have single-port pins and OR their writes, so
+       they match neither the LEF nor masked writes.
+     - minor
+     - a two-clock model with write masks written for the project, with old data on a
+       read at the edge of a write to that address
+     - bench run of batches that update one entry in consecutive records
+       (``repeat_index``), against the model. Distance 1 cannot occur with two or
+       more segments, so only 2 to 4 are reached.
+
+Second review
+=============
+
+The revised plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Capture start one sample early or late. The start pulse crosses into obs_clk
+       through a synchronizer, so the obs side starts one cycle earlier or later
+       depending on where the pulse meets its edge. The pairing of records with
+       samples then changes from one capture to the next, which calibration cannot
+       follow.
+     - serious
+     - sample counters on both sides, aligned once after reset, and a capture armed
+       with a start count 16 counts ahead on which both sides start
+     - bench run of repeated captures at random command times and obs_clk phases,
+       with a constant record-to-sample distance
+   * - 2
+     - LMS adapting on host gaps. Records of invalid host words, which went out as
+       idle codes, were used as windows of zeros, so the errors of idle codes were
+       added to those entries.
+     - serious
+     - ``cap_valid`` in bit 15 of every record (the lane number moved to the command),
+       and a record is skipped unless both it and its sample are valid
+     - bench run of batches with half the records invalid (``half_invalid``), against
+       the model, and a capture with host gaps
+   * - 3
+     - Top-level IR without lane current. The top's analysis counted only its own
+       cells and SRAMs, so the drop at the lanes' supply pins was far too low.
+     - serious
+     - each lane's current is drawn at the lane's M6 supply pins, and every macro is
+       given a power, the lane's from its own workload run
+     - IR analysis at the top with the lane's power from the lane's workload run
+   * - 4
+     - Port delays without a clock reference. Written against the bare clock, the DAC
+       output budget counts the whole lane_clk tree into the path, and the host
+       inputs need hold buffers for the full core_clk latency.
+     - serious
+     - port delays count from the mean clock arrival at the port registers, the DAC
+       registers' latency is held near 400 ps at SS, and host input hold is met
+       inside the lanes
+     - sign-off port budgets at both levels, and the DAC path from the lane_clk pin
+       in the flat timing run
+   * - 5
+     - Alignment per lane and after an underflow. One alignment for all lanes fails
+       because FIFO residence differs between lanes, and an underflow primes the FIFO
+       again and moves that residence, so the lane adapts against the wrong symbols.
+     - serious
+     - ``align_offset`` and ``cap_phase`` per lane, and recalibration after any
+       underflow or overflow of that lane, which FLAGS shows
+     - bench run that forces an underflow on one lane, checks FLAGS and the changed
+       alignment, and checks the other lanes unchanged

@@ -1,0 +1,859 @@
+===================
+Kauai-DPD interface
+===================
+
+The top ``kauai_dpd`` takes four host symbol streams on core_clk and sends four DAC
+code streams, each on its lane_clk. It captures windows and monitor errors, adapts
+the lane tables by LMS, and is controlled over APB3. The lane partition ``dpd_lane``
+is specified at its ports too, because it is hardened and verified on its own.
+
+Every input is sampled and every output launched on the rising edge of its clock.
+Edge in the port tables is the side of the outline where the pin is placed. Clock
+periods, crossings, reset lengths and what each reset does are in the Kauai-DPD
+plan, sections Clocking and Resets.
+
+Top ports
+=========
+
+``K`` is the lane number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 12 8 48
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - north
+     - main clock, 1062.5 MHz
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - north
+     - core reset, active low
+   * - ``host_symK``
+     - 50
+     - in
+     - core_clk
+     - north
+     - 25 PAM4 symbols, symbol ``s`` at ``[2s+1:2s]``, above lane K
+   * - ``host_validK``
+     - 1
+     - in
+     - core_clk
+     - north
+     - the word is valid. There is no backpressure.
+   * - ``lane_clkK``
+     - 1
+     - in
+     -
+     - south
+     - clock of lane K from its DAC slice, 1062.5 MHz
+   * - ``lane_rst_nK``
+     - 1
+     - in
+     - async
+     - south
+     - reset of lane K, active low
+   * - ``dac_codeK``
+     - 200
+     - out
+     - lane_clkK
+     - south
+     - 25 codes, slot ``s`` at ``[8s+7:8s]``, under lane K. 0 while lane K is in reset.
+   * - ``obs_clk``
+     - 1
+     - in
+     -
+     - west
+     - monitor clock, 531.25 MHz
+   * - ``obs_rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - monitor reset, active low
+   * - ``mon_data``
+     - 12
+     - in
+     - obs_clk
+     - west
+     - signed error sample of the lane that the monitor is switched to
+   * - ``mon_valid``
+     - 1
+     - in
+     - obs_clk
+     - west
+     - the sample is valid
+   * - ``apb_clk``
+     - 1
+     - in
+     -
+     - east
+     - APB clock, 100 MHz
+   * - ``apb_rst_n``
+     - 1
+     - in
+     - async
+     - east
+     - APB reset, active low
+   * - ``apb_paddr``
+     - 12
+     - in
+     - apb_clk
+     - east
+     - byte address, bits ``[1:0]`` ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1
+     - in
+     - apb_clk
+     - east
+     - APB3 control
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - apb_clk
+     - east
+     - write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - apb_clk
+     - east
+     - read data, 0 on a write or an error
+   * - ``apb_pready``
+     - 1
+     - out
+     - apb_clk
+     - east
+     - low in wait states and while the APB domain is in reset
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - apb_clk
+     - east
+     - transfer refused (see Errors), valid with ``apb_pready``
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - east
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - 20
+     - in
+     - scan_clk
+     - east
+     - chain inputs, ``[4K+3:4K]`` lane K, ``[19:16]`` top
+   * - ``scan_out``
+     - 20
+     - out
+     - scan_clk
+     - east
+     - chain outputs, same order
+
+Lane ports
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 12 8 48
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - north
+     - write-side clock
+   * - ``core_rst_n``
+     - 1
+     - in
+     - core_clk
+     - north
+     - synchronous active-low core reset from the top's synchronizer
+   * - ``sym_in``
+     - 50
+     - in
+     - core_clk
+     - north
+     - host word, as ``host_symK``
+   * - ``sym_valid``
+     - 1
+     - in
+     - core_clk
+     - north
+     - as ``host_validK``
+   * - ``cap_slot``
+     - 5
+     - in
+     - core_clk
+     - north
+     - slot of the capture window, static during a capture. A value above 24 acts as 24.
+   * - ``cap_window``
+     - 14
+     - out
+     - core_clk
+     - north
+     - 7-symbol history of slot ``cap_slot``
+   * - ``cap_valid``
+     - 1
+     - out
+     - core_clk
+     - north
+     - ``sym_valid`` of the word that holds symbol ``n`` of the window
+   * - ``tload_req``
+     - 1
+     - in
+     - core_clk
+     - north
+     - table-load request, four-phase
+   * - ``tload_addr``
+     - 8
+     - in
+     - core_clk
+     - north
+     - ``{seg[1:0], index[5:0]}``, held from request to acknowledge
+   * - ``tload_data``
+     - 8
+     - in
+     - core_clk
+     - north
+     - load data, held from request to acknowledge
+   * - ``tload_ack``
+     - 1
+     - out
+     - lane_clk
+     - north
+     - table-load acknowledge, low in reset
+   * - ``status_underflow``
+     - 1
+     - out
+     - lane_clk
+     - north
+     - high from an underflow until the read side resumes, at least 4 cycles
+   * - ``status_overflow``
+     - 1
+     - out
+     - core_clk
+     - north
+     - one-cycle pulse for every dropped host word
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - north
+     - scan shift enable
+   * - ``scan_in``
+     - 4
+     - in
+     - scan_clk
+     - north
+     - chain inputs
+   * - ``scan_out``
+     - 4
+     - out
+     - scan_clk
+     - north
+     - chain outputs
+   * - ``lane_clk``
+     - 1
+     - in
+     -
+     - south
+     - lane clock
+   * - ``lane_rst_n``
+     - 1
+     - in
+     - async
+     - south
+     - lane reset, active low, synchronized inside the lane
+   * - ``dac_code``
+     - 200
+     - out
+     - lane_clk
+     - south
+     - 25 codes, slot ``s`` at ``[8s+7:8s]``, 0 in reset
+
+Symbols and codes
+=================
+
+Symbol ``s`` of host word ``w`` has position ``n = 25w + s`` and a value 0 to 3. The
+window indices of symbol ``n`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Segment
+     - Symbols, oldest first
+     - Index
+   * - 0
+     - ``n-4, n-3, n-2``
+     - ``16 sym[n-4] + 4 sym[n-3] + sym[n-2]``
+   * - 1
+     - ``n-2, n-1, n``
+     - ``16 sym[n-2] + 4 sym[n-1] + sym[n]``
+   * - 2
+     - ``n, n+1, n+2``
+     - ``16 sym[n] + 4 sym[n+1] + sym[n+2]``
+
+With ``SEGMENTS`` = 3 segments 0 to 2 exist, and with ``SEGMENTS`` = 2 only 1 and 2.
+The code of a valid word's slot is::
+
+   code = min(255, max(0, level[sym[n]] + sum over existing seg of corr_seg[index_seg]))
+
+where ``corr_seg`` entries are 4-bit two's complement (-8 to 7) and ``level``
+entries are unsigned 8-bit.
+
+- A word written with ``sym_valid`` at 0, and a word that is missing because the FIFO
+  is priming or has underflowed, gives the idle code ``level[0]`` in all 25 slots.
+- Every symbol of an invalid or missing word reads as 0 in the windows of its
+  neighbours.
+- The code of word ``w`` leaves 6 lane_clk edges after the FIFO read of ``w`` (the
+  Kauai-DPD plan, Lane pipeline).
+- After a lane reset the corrections are 0 and the level map is 0x20, 0x60, 0xA0 and
+  0xE0 for symbols 0 to 3. A core reset leaves the tables as they are.
+- A table entry changed while traffic runs takes effect for whole codes. Each code uses
+  either the old or the new value of every entry, so codes during a push mix old and
+  new entries.
+
+The FIFO write side takes a word on every core_clk cycle. The read side starts after
+every reset or underflow once it sees a fill of 4, and then reads on every lane_clk
+cycle. A host word offered while either side of the lane's FIFO is in reset is
+discarded without a flag.
+
+Table load
+==========
+
+One entry is loaded per handshake. The address selects the target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 25 35
+
+   * - ``addr[7:6]``
+     - Target
+     - Entry
+     - Data
+   * - 0
+     - seg 0 corrections
+     - ``addr[5:0]``
+     - ``data[3:0]`` two's complement, ``data[7:4]`` ignored
+   * - 1
+     - seg 1 corrections
+     - ``addr[5:0]``
+     - as seg 0
+   * - 2
+     - seg 2 corrections
+     - ``addr[5:0]``
+     - as seg 0
+   * - 3
+     - level map
+     - ``addr[1:0]``, ``addr[5:2]`` ignored
+     - ``data[7:0]`` unsigned
+
+A load to a segment that does not exist (seg 0 with ``SEGMENTS`` = 2) is acknowledged
+and ignored.
+
+The handshake runs in four phases:
+
+#. The top sets ``tload_addr`` and ``tload_data`` and raises ``tload_req``. It changes
+   them only while ``tload_req`` and its synchronized ``tload_ack`` are both low.
+#. The lane synchronizes the request into lane_clk. On its rising edge the entry is
+   written and ``tload_ack`` rises.
+#. The top drops ``tload_req`` once it sees the acknowledge.
+#. The lane drops ``tload_ack`` once it sees the request low, and the top starts the
+   next load once it sees the acknowledge low.
+
+A load takes about 12 core_clk cycles (four synchronizer passes and four action
+edges) and at most 16 while the lane is out of reset.
+
+Capture tap and lane status
+===========================
+
+``cap_window[13:0]`` is ``{sym[n-4], sym[n-3], sym[n-2], sym[n-1], sym[n], sym[n+1],
+sym[n+2]}`` for slot ``cap_slot``, with ``sym[n-4]`` at ``[13:12]``. The segment
+indices are ``[13:8]``, ``[9:4]`` and ``[5:0]``. Symbols of invalid words read as 0,
+as in the lane. The window of the word sampled at ``sym_in`` on core_clk edge ``e`` is
+on ``cap_window`` and ``cap_valid`` after edge ``e+2``. The tap runs on core_clk and
+keeps running while only the lane side is in reset.
+
+``status_underflow`` rises in the lane_clk cycle in which the read side finds the FIFO
+empty, and stays high until it resumes reading, which is at least 4 cycles. It is
+never raised by the priming after a reset. ``status_overflow`` pulses for one core_clk
+cycle for every host word dropped on a full FIFO. The top synchronizes
+``status_underflow`` into core_clk. A rising edge of either sets the lane's sticky bit
+in FLAGS.
+
+Monitor samples
+===============
+
+``mon_data`` is a signed 12-bit error and ``mon_valid`` its valid, one sample every
+obs_clk cycle, which is one sample every 50 symbols. The block samples them only
+during a capture. The monitor switch that selects the lane is outside the block.
+
+Records and samples
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Item
+     - Bits
+     - Content
+   * - record
+     - ``[15]``
+     - ``cap_valid``
+   * -
+     - ``[14]``
+     - 0
+   * -
+     - ``[13:0]``
+     - ``cap_window``
+   * - sample
+     - ``[15:13]``
+     - 0
+   * -
+     - ``[12]``
+     - ``mon_valid``
+   * -
+     - ``[11:0]``
+     - ``mon_data``
+
+The lane number of a capture is that of its command, not part of the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - SRAM
+     - Layout
+     - APB window
+   * - capture, 256x32
+     - word ``j`` = ``{record 2j+1, record 2j}``
+     - ``0x400 + 4j``
+   * - obs, 128x64
+     - sample ``j`` in word ``j/4`` at bits ``[16(j%4)+15:16(j%4)]``
+     - ``0x800 + 8(j/4) + 4h`` reads bits ``[32h+31:32h]`` of the word (``h`` = 0 or 1)
+   * - master, 64x64 per lane
+     - word = index, field ``s`` at ``[20s+19:20s]``, ``[63:60]`` unused
+     - ``0xC00 + 256 lane + 4 index``, field ``MSEL.seg``
+
+A master field is a 20-bit two's complement value with 4 integer and 16 fraction
+bits. The capture, obs and master SRAMs are not cleared by any reset.
+
+Registers
+=========
+
+The registers sit on an APB3 slave with 32-bit data and a 12-bit byte address.
+Direct registers answer with no wait state.
+Indirect registers and windows are served by the core through the access channel,
+with wait states until its answer has crossed back. Their number is not fixed, and a
+testbench must accept any count. A transfer refused with PSLVERR is answered without
+wait states, except an access that a core reset cuts off. Bits outside the fields
+are ignored on write and read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Address
+     - Name
+     - Access
+     - Use
+   * - 0x000
+     - ID
+     - RO
+     - identity and ``SEGMENTS``
+   * - 0x004
+     - STATUS
+     - RO
+     - busy and the end of the last command
+   * - 0x008
+     - CMD
+     - WO, reads 0
+     - starts a command
+   * - 0x00C
+     - STEP
+     - RW
+     - LMS step
+   * - 0x010
+     - CAP_SLOT
+     - RW
+     - capture slot
+   * - 0x014
+     - LOAD
+     - RW
+     - argument of the LOAD command
+   * - 0x020 + 4L
+     - ALIGN0 to ALIGN3
+     - RW
+     - alignment of lane L
+   * - 0x040
+     - FLAGS
+     - RW1C, indirect
+     - sticky lane and capture events, served while busy
+   * - 0x044
+     - MSEL
+     - RW
+     - field of the master window
+   * - 0x400 to 0x7FC
+     - capture window
+     - RW, indirect
+     - capture SRAM word ``addr[9:2]``
+   * - 0x800 to 0xBFC
+     - obs window
+     - RO, indirect
+     - obs SRAM word ``addr[9:3]``, half ``addr[2]``
+   * - 0xC00 to 0xFFC
+     - master window
+     - RW, indirect
+     - lane ``addr[9:8]``, index ``addr[7:2]``, field ``MSEL.seg``
+
+Every other address is unmapped.
+
+Fields
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 14 10 12 44
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - ID
+     - 31:8
+     - ``code``
+     - RO
+     - 0x4B4450
+     - block identity
+   * - ID
+     - 7:4
+     - ``segments``
+     - RO
+     - ``SEGMENTS``
+     - 3 or 2
+   * - ID
+     - 3:0
+     - ``version``
+     - RO
+     - 1
+     -
+   * - STATUS
+     - 0
+     - ``busy``
+     - RO
+     - 0
+     - a command is running, from its CMD write until the core's acknowledge has
+       fallen
+   * - STATUS
+     - 1
+     - ``aborted``
+     - RO
+     - 0
+     - the last command was cut off by a core reset
+   * - STATUS
+     - 2
+     - ``error``
+     - RO
+     - 0
+     - the last capture ended early because the obs side lost its alignment
+   * - CMD
+     - 2:0
+     - ``op``
+     - WO
+     - 0
+     - 1 capture, 2 batch, 3 push, 4 load
+   * - CMD
+     - 5:4
+     - ``lane``
+     - WO
+     - 0
+     - lane of the command
+   * - STEP
+     - 3:0
+     - ``step``
+     - RW
+     - 8
+     - error shift, 1 to 11
+   * - CAP_SLOT
+     - 4:0
+     - ``slot``
+     - RW
+     - 12
+     - slot 0 to 24 of the capture window, for all lanes
+   * - LOAD
+     - 7:0
+     - ``addr``
+     - RW
+     - 0
+     - ``{seg, index}`` as on ``tload_addr``
+   * - LOAD
+     - 15:8
+     - ``data``
+     - RW
+     - 0
+     - as on ``tload_data``
+   * - ALIGN0 to 3
+     - 8:0
+     - ``align_offset``
+     - RW
+     - 0
+     - samples between record ``k`` and its error, 0 to 511
+   * - ALIGN0 to 3
+     - 16
+     - ``cap_phase``
+     - RW
+     - 0
+     - core cycle parity of the records
+   * - FLAGS
+     - 3:0
+     - ``underflow``
+     - RW1C
+     - 0
+     - bit L, lane L underflowed
+   * - FLAGS
+     - 7:4
+     - ``overflow``
+     - RW1C
+     - 0
+     - bit 4+L, lane L dropped a host word
+   * - FLAGS
+     - 8
+     - ``cap_error``
+     - RW1C
+     - 0
+     - a capture ended early
+   * - MSEL
+     - 1:0
+     - ``seg``
+     - RW
+     - 0
+     - field of the master window. Every value is accepted here.
+
+ID reads 0x4B445031 with ``SEGMENTS`` = 3. STATUS bits 1 and 2 are cleared by the next
+accepted CMD write. FLAGS lives on core_clk, so a core reset clears it and an APB
+reset does not. An APB reset returns all other registers to their reset values. A
+master window read returns the field sign-extended to 32 bits, and a write takes
+``pwdata[19:0]`` into that field only, leaving the other fields, lanes and the lane
+tables unchanged.
+
+Errors
+------
+
+A refused transfer has no effect and returns PRDATA 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Transfer
+     - PSLVERR when
+   * - any
+     - the address is unmapped
+   * - write to ID, STATUS or the obs window
+     - always
+   * - write to CMD
+     - ``op`` is 0, 5, 6 or 7, or busy is set, or the core is in reset
+   * - write to STEP
+     - ``step`` is outside 1 to 11 (the register keeps its value)
+   * - write to CAP_SLOT
+     - ``slot`` is above 24 (the register keeps its value)
+   * - capture, obs or master window
+     - busy is set
+   * - master window
+     - ``MSEL.seg`` is 3 or names a segment that does not exist
+   * - FLAGS or any window
+     - the core is in reset
+   * - an indirect transfer in wait states
+     - a core reset arrives before the answer (a write may or may not have taken
+       effect)
+
+The core is in reset, as the APB side sees it, while its synchronized ``core_ready``
+is low. That lasts from the core reset until a few apb_clk cycles after its release.
+
+Commands
+========
+
+A CMD write that is accepted copies the command's arguments into held registers and
+sets busy. Later register writes take effect from the next command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 30 52
+
+   * - op
+     - Name
+     - Arguments
+     - Action
+   * - 1
+     - CAPTURE
+     - lane, CAP_SLOT, ``cap_phase`` of the lane's ALIGN
+     - 512 records of the lane into the capture SRAM and 512 samples into the obs SRAM
+   * - 2
+     - BATCH
+     - lane, STEP, ``align_offset`` of the lane's ALIGN
+     - LMS update of the lane's master table from the SRAMs as they are
+   * - 3
+     - PUSH
+     - lane
+     - all master entries of the lane, rounded, loaded into the lane
+   * - 4
+     - LOAD
+     - lane, LOAD
+     - one load of ``LOAD.addr`` and ``LOAD.data`` into the lane
+
+Times are in core_clk cycles from the command's arrival at the core. The two
+handshake crossings add a few apb_clk cycles to busy.
+
+- CAPTURE takes about 1,100 cycles when the obs side is aligned: up to 34 cycles to the
+  start count, 1,024 cycles of records and the return of ``obs_done``. It waits for
+  the obs side to align first.
+- BATCH spends ``(512 - align_offset) x SEGMENTS`` cycles on updates and takes at most
+  ``512 x SEGMENTS + 16`` cycles in all.
+- PUSH loads ``64 x SEGMENTS`` entries at about 12 cycles each (2,300 cycles at
+  ``SEGMENTS`` = 3). It waits while the lane is in reset.
+- LOAD takes one load.
+
+Capture
+-------
+
+The core has a free-running toggle ``core_phase`` and a 6-bit ``core_count`` that
+steps every second cycle. The obs side has a 6-bit ``obs_count`` that steps every
+obs cycle and that it has locked to ``core_count`` once after reset (the Kauai-DPD
+plan, Alignment). A capture of lane L works in these steps:
+
+#. The core waits until the obs side is aligned, then picks ``T = core_count + 16``
+   (mod 64) and arms the obs side with it.
+#. Record 0 is the lane's ``{cap_valid, 0, cap_window}`` in the core cycle in which
+   ``core_count`` is ``T`` and ``core_phase`` equals ``cap_phase``. Record ``k`` is
+   taken ``2k`` cycles later.
+#. Sample 0 is taken in the obs cycle in which ``obs_count`` is ``T``, and sample
+   ``k`` ``k`` obs cycles later, whether ``mon_valid`` is high or not.
+#. The capture ends when all 512 records are written and the obs side reports done.
+   If the obs side loses its alignment first, the capture ends at once with
+   STATUS.error and FLAGS.cap_error set.
+
+Record ``k`` is therefore the window of host word ``w0 + 2k`` of lane L, for a ``w0``
+set by ``T``, ``cap_phase`` and the tap's delay.
+
+Batch
+-----
+
+With ``A`` = ``align_offset`` and ``step`` from the command, for ``k`` = 0 to
+``511 - A`` in order:
+
+#. Take record ``k`` and sample ``k + A``. Skip the record unless both are valid.
+#. Scale the error ``e`` (signed ``mon_data``) with rounding to nearest, ties upward:
+   ``u = (e + 2^(step-1)) >>> step``, computed in 13 bits.
+#. For each existing segment ``s`` in ascending order, add ``u`` to field ``s`` of
+   master entry ``index_s`` of lane L and saturate to ``[-2^19, 2^19 - 1]``.
+
+The result must equal these updates applied one after another, including records
+that index the same entry in quick succession. A skipped record still takes its
+``SEGMENTS`` cycles.
+
+Push
+----
+
+For index 0 to 63 and, within an index, each existing segment ``s`` in ascending
+order, the push loads address ``{s, index}`` with data ``{4'b0, v[3:0]}``, where::
+
+   v = min(7, max(-8, (entry + 2^15) >>> 16))
+
+computed in 21 bits. The lane's level map is loaded only by LOAD commands.
+
+Alignment calibration
+=====================
+
+Between two of the events below, the distance between the symbol in record ``k`` of
+lane L and the symbol that sample ``k`` measured is the same in every capture of that
+lane with the same ``cap_phase``. Firmware finds ``align_offset`` and ``cap_phase``
+of a lane by capturing in both phases and correlating records with samples, and
+writes them to the lane's ALIGN register. The values differ between lanes, because
+the FIFO residence and the monitor path do.
+
+A lane must be calibrated before its first batch, and again after:
+
+- any reset of core, obs or that lane
+- any underflow or overflow of that lane's FIFO (FLAGS)
+
+A batch run with stale values adapts against the wrong symbols. An APB reset clears
+the ALIGN registers but not the alignment itself, so firmware may write back the
+values it had.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - CMD write while busy
+     - PSLVERR, the running command is not affected
+   * - capture, obs or master window access during capture, batch or push
+     - PSLVERR with no wait state, the SRAMs and the command's result are unchanged
+   * - FLAGS access while busy
+     - served normally
+   * - write to STEP, CAP_SLOT, LOAD, ALIGN or MSEL while busy
+     - accepted, used from the next command on
+   * - FLAGS bit set by an event in the cycle of its RW1C clear
+     - the set wins and the bit reads 1
+   * - FLAGS cleared while ``status_underflow`` is still high
+     - the bit stays clear until the next underflow
+   * - engine read of a master entry whose update is still in the pipeline
+     - the newer value is forwarded, and the batch result equals sequential updates
+   * - engine read and write of one master address on the same edge
+     - the SRAM returns the old word and the forwarded value is used
+   * - master entry written over APB while idle
+     - reaches the lane only with the next PUSH
+   * - push or load while the lane carries traffic
+     - order is free: each code uses the old or the new value of each entry
+   * - lane reset during a push or load
+     - the push waits while the lane is in reset and a request still high is served
+       after the release. Every entry then holds its default or its pushed value, and
+       every entry loaded after the release holds its pushed value. Firmware pushes
+       again.
+   * - core reset during a push or load
+     - the command ends with STATUS.aborted. The entry in flight may or may not be
+       written.
+   * - core reset during a capture or batch
+     - the command ends with STATUS.aborted. The SRAMs keep what was written, so a
+       master table may be partly updated.
+   * - obs reset during a capture
+     - the capture ends early with STATUS.error and FLAGS.cap_error
+   * - CAPTURE while the obs side is in reset or not yet aligned
+     - the capture waits, with busy set, until the obs side is aligned
+   * - reset, underflow or overflow of the captured lane during a capture
+     - the capture completes, but its records may not match the transmitted symbols.
+       The lane needs a new calibration.
+   * - APB reset during a command
+     - the command completes with the arguments of its CMD write. Busy reads 1 until
+       the core drops its acknowledge, and a CMD write meanwhile gets PSLVERR.
+   * - APB reset during an indirect transfer
+     - the transfer is lost, and a write may or may not have taken effect
+   * - APB transfer that starts while the APB domain is still in reset
+     - held with PREADY low, then completed with the reset values
+   * - host word while either side of the lane's FIFO is in reset
+     - discarded without a flag
