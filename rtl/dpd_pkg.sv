@@ -2,7 +2,7 @@
 package dpd_pkg;
 
   // Correction segments per symbol: 3 uses seg 0..2, 2 drops seg 0
-  localparam int SEGMENTS = 3;
+  localparam int SEGMENTS = 2;
   localparam int FIRST_SEG = 3 - SEGMENTS;
 
   // Lane word
