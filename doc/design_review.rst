@@ -6,8 +6,8 @@ The plan was reviewed against the specification alone, by working concrete cases
 through it and recomputing its budgets. Only faults shown by a failing case were
 kept. Every fix below is in the Kauai-DPD plan and the Kauai-DPD interface.
 
-Testbench runs are named here by what they do. Their ``+test=`` names are added to
-the last column once the testbench's run list is fixed.
+Testbench runs are named by their ``+test=`` argument. Flow checks that have not
+been run yet are marked open.
 
 First review
 ============
@@ -27,8 +27,8 @@ First review
        the first start, drops a host word and flags overflow.
      - serious
      - 16 words with 5-bit Gray pointers, start at a fill of 4
-     - bench run with sustained traffic on all four lanes from reset at different
-       lane_clk phases, with no lost word and no overflow flag
+     - ``workload``: the model's stream on four lanes at different lane_clk phases
+       from reset, every code compared, FLAGS clear
    * - R2
      - A reset of one FIFO side alone breaks the stream. After a core reset the write
        pointer jumps by several Gray bits and the reader replays old words. After a
@@ -37,8 +37,9 @@ First review
      - each side's reset is synchronized into the other clock, both pointers are held
        until both sides are out of reset, priming restarts, and the minimum reset
        lengths cover the other clock
-     - bench run with each reset alone in mid-traffic at its minimum length, output
-       compared with the model
+     - ``reset_alone``, ``reset_all``, ``reset_sweep``: each reset alone, all
+       together, and swept across a table load, at the minimum lengths, with the
+       codes after recovery compared with the model
    * - R3
      - The record parity follows the core cycle in which the capture command lands, so
        half of all captures pair each error with a symbol 25 positions away. Host gaps
@@ -46,73 +47,74 @@ First review
      - serious
      - free-running core toggle with ``cap_phase``, FIFO written every cycle with the
        valid as a bit, calibration after power-up and resets
-     - bench run with captures in both parities and with host gaps, each record
-       checked against the sample that the monitor model gives for it
+     - ``align``: captures in both ``cap_phase`` values and with commands in both
+       core-cycle parities. ``adapt``: a capture with half the host words invalid
    * - R4
      - A gap in ``mon_valid`` shifts every later sample, and with an offset ``A`` the
        last ``A`` records read samples that were never captured.
      - serious
      - samples written every obs cycle with ``mon_valid`` in bit 12, records 0 to
        ``511 - A`` processed, invalid samples skipped
-     - bench run of batches with monitor gaps and nonzero offsets, up to the largest
-       (vector cases ``offset_gaps`` and ``offset_max``), against the model
+     - ``adapt``: a capture with monitor gaps and a batch at offset 37. ``lms``: a
+       batch at offset 511. Both against the model
    * - R5
      - A truncating shift biases the update. At step 11 every error maps to -1 or 0,
        so the entries only fall until they saturate.
      - serious
      - rounding to nearest, and only steps 1 to 11 accepted (PSLVERR otherwise)
-     - bench run of zero-mean batches at steps 1 and 11 (``zero_step1``,
-       ``zero_step11``) with no drift, and an out-of-range STEP write
+     - ``lms``: zero-mean batches at steps 1 and 11 with no drift. ``lms`` and
+       ``flags``: refused STEP writes
    * - R6
      - The top cannot start at 52% in the outline as drawn. Its own cells over its free
        area give 13%, and counting lanes and SRAMs gives 76%.
      - serious
      - utilization defined for each level, with the tower width taken from 52%
-     - the project's utilization script at placement, both levels
+     - ``flow/check_floorplan.py`` at floorplan and after placement, at both levels
    * - R7
      - A 50 x 126 um lane cannot hold the lane at 50%. The estimated cell area of
        about 3,600 um2 is 57% of it before hold buffers and growth.
      - serious
-     - lane 54 x 134 um, die 288 x 144 um, both resized from the first synthesis
-     - first synthesis cell area in the plan, and the lane's placed utilization
+     - lane and die sized from the first synthesis by the floorplan step
+     - first synthesis counts in the plan, and the lane's utilization in
+       ``flow/check_floorplan.py``
    * - R8
      - The SRAM inputs alone overrun the top's hold-buffer budget. 754 inputs at two
        to three buffers each need 88 to 132 um2, against about 110 um2.
      - serious
      - shared master address, data and mask nets, tied unused bits, SRAM clock pins
        tapped about 40 ps early
-     - the project's hold-buffer share script at the top after the clock tree and
-       after routing
+     - hold-buffer share at the top after the clock tree and after routing (open)
    * - R9
      - Windows of 80 ps in each level do not nest inside 100 ps across levels. A lane
        view timed with the port's driving cell adds about 25 ps, which gives 105 ps.
      - minor
      - core_clk within 60 ps in each level, lane views without ``set_driving_cell``,
        one corner a session
-     - cross-level core_clk skew in the flat timing run
+     - cross-level core_clk skew in the flat timing run (open)
    * - R10
      - An APB access to the single-port capture SRAM collides with a capture, and a
        master entry written after a push leaves the lane table stale.
      - minor
      - one busy flag over capture, batch and push, PSLVERR for windows and commands
        while busy, master entries reach the lane only by PUSH
-     - bench run with APB accesses during capture, batch and push, checked for
-       PSLVERR and unchanged results
+     - ``adapt``: window accesses and a second command during a capture, a batch
+       and a push, checked for PSLVERR and unchanged results
    * - R11
      - A table load takes about 12 core cycles, not 8, so a push takes about 2,300
-       cycles.
+       cycles at ``SEGMENTS`` = 3.
      - minor
      - figures corrected
-     - push time measured in the adaptation run
+     - ``workload`` and ``adapt``: push time measured and bounded
    * - R12
      - The kit's register-file models have single-port pins and OR their writes, so
        they match neither the LEF nor masked writes.
      - minor
      - a two-clock model with write masks written for the project, with old data on a
        read at the edge of a write to that address
-     - bench run of batches that update one entry in consecutive records
-       (``repeat_index``), against the model. Distance 1 cannot occur with two or
-       more segments, so only 2 to 4 are reached.
+     - ``lms``: the ``repeat_index`` case, which updates one entry in consecutive
+       records and in alternate records, against the model. With ``SEGMENTS`` = 2
+       this reaches distance 2 (forwarding) and 4 (the first plain read). Distance 3
+       occurs only with ``SEGMENTS`` = 3.
 
 Second review
 =============
@@ -137,8 +139,8 @@ The revised plan was reviewed again in the same way.
      - serious
      - sample counters on both sides, aligned once after reset, and a capture armed
        with a start count 16 counts ahead on which both sides start
-     - bench run of repeated captures at random command times and obs_clk phases,
-       with a constant record-to-sample distance
+     - ``align``: repeated captures at random command times and with the obs_clk
+       edge moved across the core_clk edge, with a constant pairing
    * - 2
      - LMS adapting on host gaps. Records of invalid host words, which went out as
        idle codes, were used as windows of zeros, so the errors of idle codes were
@@ -146,15 +148,15 @@ The revised plan was reviewed again in the same way.
      - serious
      - ``cap_valid`` in bit 15 of every record (the lane number moved to the command),
        and a record is skipped unless both it and its sample are valid
-     - bench run of batches with half the records invalid (``half_invalid``), against
-       the model, and a capture with host gaps
+     - ``adapt``: a capture with half the host words invalid and its batch against
+       the model
    * - 3
      - Top-level IR without lane current. The top's analysis counted only its own
        cells and SRAMs, so the drop at the lanes' supply pins was far too low.
      - serious
      - each lane's current is drawn at the lane's M6 supply pins, and every macro is
        given a power, the lane's from its own workload run
-     - IR analysis at the top with the lane's power from the lane's workload run
+     - IR analysis at the top with the lane's power from its workload run (open)
    * - 4
      - Port delays without a clock reference. Written against the bare clock, the DAC
        output budget counts the whole lane_clk tree into the path, and the host
@@ -164,7 +166,7 @@ The revised plan was reviewed again in the same way.
        registers' latency is held near 400 ps at SS, and host input hold is met
        inside the lanes
      - sign-off port budgets at both levels, and the DAC path from the lane_clk pin
-       in the flat timing run
+       in the flat timing run (open)
    * - 5
      - Alignment per lane and after an underflow. One alignment for all lanes fails
        because FIFO residence differs between lanes, and an underflow primes the FIFO
@@ -172,5 +174,6 @@ The revised plan was reviewed again in the same way.
      - serious
      - ``align_offset`` and ``cap_phase`` per lane, and recalibration after any
        underflow or overflow of that lane, which FLAGS shows
-     - bench run that forces an underflow on one lane, checks FLAGS and the changed
-       alignment, and checks the other lanes unchanged
+     - ``align``: two lanes with different monitor delays get their own offsets
+       through their own ALIGN registers. ``flags``: underflow and overflow set the
+       lane's bits. No run checks the alignment change after an underflow.

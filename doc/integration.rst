@@ -5,8 +5,8 @@ Kauai-DPD integration notes
 Kauai-DPD is a hard macro that carries the four transmit lanes of the module DSP
 from the host SerDes to the DAC slices. It sits with its long side on the DAC row,
 each lane under its slice, and takes its host words from the north. These notes
-list what the chip must provide and how firmware runs the adaptation. Ports and
-registers are specified in the Kauai-DPD interface.
+list what the chip must provide and how firmware runs the adaptation. Ports,
+registers, reset lengths and reset effects are specified in the Kauai-DPD interface.
 
 Clocks
 ======
@@ -57,32 +57,31 @@ Resets
 ======
 
 Every reset port is asynchronous and active low, and every domain resets
-synchronously behind a two-flop synchronizer. The clock must therefore run
-while the reset is low.
+synchronously behind a two-flop synchronizer. Each clock must therefore run while its
+reset is low, and core_clk and lane_clkN must both run while either core_rst_n or
+lane_rst_nN is low. At power-up all resets are asserted together with the clocks
+running and may be released in any order. The minimum lengths are in the Kauai-DPD
+interface, Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 22 78
 
    * - Reset
-     - Minimum low
      - After it, firmware must
    * - ``core_rst_n``
-     - 48 core_clk cycles
-     - recalibrate all lanes, and treat a batch in progress as partly applied
+     - wait until STATUS.busy falls (the core clears the master tables first), write
+       the master entries back from its own copy and recalibrate all lanes. The lane
+       tables are kept, and a PUSH before the write-back would load zeros into them.
    * - ``lane_rst_nN``
-     - 16 lane_clkN cycles
      - load the lane's level map, push its table and recalibrate it
    * - ``obs_rst_n``
-     - 8 obs_clk cycles
      - recalibrate all lanes
    * - ``apb_rst_n``
-     - 4 apb_clk cycles
-     - write STEP, CAP_SLOT and the four ALIGN registers again
+     - write STEP, CAP_SLOT, MSEL and the four ALIGN registers again
 
-At power-up all resets are asserted together with the clocks running and may be
-released in any order. The master, capture and obs SRAMs are never cleared, so
-firmware writes all master entries before the first batch.
+The capture and obs SRAMs are never cleared and hold undefined data after power-up
+until a capture writes them.
 
 Firmware sequence
 =================
@@ -93,11 +92,11 @@ after a command means a core reset cut it off.
 
 Bring-up:
 
-#. Read ID and take ``SEGMENTS`` from it.
+#. Wait until STATUS.busy is 0, then read ID and take ``SEGMENTS`` from it.
 #. Load each lane's level map with four LOAD commands (``addr`` 0xC0 to 0xC3,
    ``data`` the level of symbols 0 to 3).
-#. For each lane and each existing segment, set MSEL and write the 64 master
-   entries (zero, or a stored table), then issue PUSH for the lane.
+#. The master entries start at 0. To start from a stored table, set MSEL to each
+   existing segment in turn and write its 64 entries for the lane. Then PUSH the lane.
 #. Calibrate each lane. Switch the monitor to the lane, CAPTURE in both
    ``cap_phase`` values, read the capture and obs windows, find ``align_offset`` and
    ``cap_phase`` by correlation and write them to the lane's ALIGN register.
@@ -119,13 +118,13 @@ Adaptation, one lane at a time:
    * - ``underflow`` of lane L
      - clear it and recalibrate lane L before its next batch
    * - ``overflow`` of lane L
-     - the FIFO stays fuller than after a reset, so reset lane L, load its level map,
-       push it and recalibrate it
+     - the FIFO stays nearly full until a lane reset, so reset lane L, load its level
+       map, push it and recalibrate it
    * - ``cap_error``
      - the obs side lost its alignment, so recalibrate all lanes
 
 Captures and batches run while the lanes carry traffic. Codes during a push mix old
-and new entries for a few thousand cycles.
+and new entries for about 1,500 core cycles.
 
 Power, pins and scan
 ====================

@@ -9,8 +9,9 @@ is specified at its ports too, because it is hardened and verified on its own.
 
 Every input is sampled and every output launched on the rising edge of its clock.
 Edge in the port tables is the side of the outline where the pin is placed. Clock
-periods, crossings, reset lengths and what each reset does are in the Kauai-DPD
-plan, sections Clocking and Resets.
+periods and crossings are in the Kauai-DPD plan, sections Clocking and Clock-domain
+crossings. ``SEGMENTS`` is 2 in this design, and the rules below also give the values
+for 3.
 
 Top ports
 =========
@@ -68,7 +69,7 @@ Top ports
      - out
      - lane_clkK
      - south
-     - 25 codes, slot ``s`` at ``[8s+7:8s]``, under lane K. 0 while lane K is in reset.
+     - 25 codes, slot ``s`` at ``[8s+7:8s]``, under lane K
    * - ``obs_clk``
      - 1
      - in
@@ -134,7 +135,7 @@ Top ports
      - out
      - apb_clk
      - east
-     - low in wait states and while the APB domain is in reset
+     - high in the access phase that completes a transfer, low in wait states
    * - ``apb_pslverr``
      - 1
      - out
@@ -214,7 +215,8 @@ Lane ports
      - out
      - core_clk
      - north
-     - ``sym_valid`` of the word that holds symbol ``n`` of the window
+     - the word that holds symbol ``n`` of the window was valid and was written into
+       the FIFO
    * - ``tload_req``
      - 1
      - in
@@ -286,7 +288,7 @@ Lane ports
      - out
      - lane_clk
      - south
-     - 25 codes, slot ``s`` at ``[8s+7:8s]``, 0 in reset
+     - 25 codes, slot ``s`` at ``[8s+7:8s]``
 
 Symbols and codes
 =================
@@ -311,8 +313,8 @@ window indices of symbol ``n`` are:
      - ``n, n+1, n+2``
      - ``16 sym[n] + 4 sym[n+1] + sym[n+2]``
 
-With ``SEGMENTS`` = 3 segments 0 to 2 exist, and with ``SEGMENTS`` = 2 only 1 and 2.
-The code of a valid word's slot is::
+With ``SEGMENTS`` = 2 only segments 1 and 2 exist, and with 3 all three. The code of
+a valid word's slot is::
 
    code = min(255, max(0, level[sym[n]] + sum over existing seg of corr_seg[index_seg]))
 
@@ -323,18 +325,17 @@ entries are unsigned 8-bit.
   is priming or has underflowed, gives the idle code ``level[0]`` in all 25 slots.
 - Every symbol of an invalid or missing word reads as 0 in the windows of its
   neighbours.
-- The code of word ``w`` leaves 6 lane_clk edges after the FIFO read of ``w`` (the
-  Kauai-DPD plan, Lane pipeline).
+- The code of word ``w`` leaves on the sixth lane_clk edge after the FIFO read of
+  ``w`` (the Kauai-DPD plan, Lane pipeline).
 - After a lane reset the corrections are 0 and the level map is 0x20, 0x60, 0xA0 and
-  0xE0 for symbols 0 to 3. A core reset leaves the tables as they are.
+  0xE0 for symbols 0 to 3.
 - A table entry changed while traffic runs takes effect for whole codes. Each code uses
   either the old or the new value of every entry, so codes during a push mix old and
   new entries.
 
-The FIFO write side takes a word on every core_clk cycle. The read side starts after
-every reset or underflow once it sees a fill of 4, and then reads on every lane_clk
-cycle. A host word offered while either side of the lane's FIFO is in reset is
-discarded without a flag.
+The FIFO write side takes a word on every core_clk cycle unless the FIFO is full.
+The read side starts after every reset or underflow once it sees a fill of 4, and
+then reads on every lane_clk cycle.
 
 Table load
 ==========
@@ -371,10 +372,12 @@ and ignored.
 
 The handshake runs in four phases:
 
-#. The top sets ``tload_addr`` and ``tload_data`` and raises ``tload_req``. It changes
-   them only while ``tload_req`` and its synchronized ``tload_ack`` are both low.
-#. The lane synchronizes the request into lane_clk. On its rising edge the entry is
-   written and ``tload_ack`` rises.
+#. Once its synchronized ``tload_ack`` is low, the top sets ``tload_addr`` and
+   ``tload_data`` and raises ``tload_req`` on the same core_clk edge. It keeps
+   address and data until the next load, across a core reset too.
+#. The lane synchronizes the request into lane_clk. On the first edge that sees it
+   high, the lane captures address and data and raises ``tload_ack``. The entry is
+   written on the next lane_clk edge.
 #. The top drops ``tload_req`` once it sees the acknowledge.
 #. The lane drops ``tload_ack`` once it sees the request low, and the top starts the
    next load once it sees the acknowledge low.
@@ -387,17 +390,18 @@ Capture tap and lane status
 
 ``cap_window[13:0]`` is ``{sym[n-4], sym[n-3], sym[n-2], sym[n-1], sym[n], sym[n+1],
 sym[n+2]}`` for slot ``cap_slot``, with ``sym[n-4]`` at ``[13:12]``. The segment
-indices are ``[13:8]``, ``[9:4]`` and ``[5:0]``. Symbols of invalid words read as 0,
-as in the lane. The window of the word sampled at ``sym_in`` on core_clk edge ``e`` is
-on ``cap_window`` and ``cap_valid`` after edge ``e+2``. The tap runs on core_clk and
-keeps running while only the lane side is in reset.
+indices are ``[13:8]``, ``[9:4]`` and ``[5:0]``. Symbols of invalid words, and of
+words that were not written into the FIFO, read as 0. The window of the word sampled
+at ``sym_in`` on core_clk edge ``e`` is on ``cap_window`` and ``cap_valid`` after
+edge ``e+2``. The tap keeps running while only the lane side is in reset, with
+``cap_valid`` at 0.
 
-``status_underflow`` rises in the lane_clk cycle in which the read side finds the FIFO
-empty, and stays high until it resumes reading, which is at least 4 cycles. It is
-never raised by the priming after a reset. ``status_overflow`` pulses for one core_clk
-cycle for every host word dropped on a full FIFO. The top synchronizes
-``status_underflow`` into core_clk. A rising edge of either sets the lane's sticky bit
-in FLAGS.
+``status_underflow`` rises on the lane_clk edge after the running read side finds the
+FIFO empty, and stays high until it reads again, which is at least 4 cycles later.
+It is never raised by the priming after a reset. ``status_overflow`` pulses for one
+core_clk cycle for every host word dropped on a full FIFO. The top synchronizes
+``status_underflow`` into core_clk. A rising edge of the synchronized underflow and
+every overflow pulse set the lane's sticky bit in FLAGS.
 
 Monitor samples
 ===============
@@ -455,18 +459,18 @@ The lane number of a capture is that of its command, not part of the record.
      - ``0xC00 + 256 lane + 4 index``, field ``MSEL.seg``
 
 A master field is a 20-bit two's complement value with 4 integer and 16 fraction
-bits. The capture, obs and master SRAMs are not cleared by any reset.
+bits. Every core reset clears all master fields of all lanes to 0. The capture and
+obs SRAMs are cleared by no reset and hold undefined data until they are written.
 
 Registers
 =========
 
 The registers sit on an APB3 slave with 32-bit data and a 12-bit byte address.
-Direct registers answer with no wait state.
-Indirect registers and windows are served by the core through the access channel,
-with wait states until its answer has crossed back. Their number is not fixed, and a
-testbench must accept any count. A transfer refused with PSLVERR is answered without
-wait states, except an access that a core reset cuts off. Bits outside the fields
-are ignored on write and read as 0.
+The response is registered in the setup phase, so direct registers and refused
+transfers complete without wait states, except a transfer cut off by a core reset. Indirect registers and windows are served by
+the core through the access channel, with wait states until its answer has crossed
+back. Their number is not fixed, and a testbench must accept any count. Bits outside
+the fields are ignored on write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +555,7 @@ Fields
      - ``segments``
      - RO
      - ``SEGMENTS``
-     - 3 or 2
+     - 2 in this design
    * - ID
      - 3:0
      - ``version``
@@ -564,7 +568,7 @@ Fields
      - RO
      - 0
      - a command is running, from its CMD write until the core's acknowledge has
-       fallen
+       fallen, or the core is not ready (see Errors)
    * - STATUS
      - 1
      - ``aborted``
@@ -647,20 +651,24 @@ Fields
      - 1:0
      - ``seg``
      - RW
-     - 0
-     - field of the master window. Every value is accepted here.
+     - 3 - ``SEGMENTS``
+     - field of the master window, reset to the lowest existing segment. Every
+       value is accepted here.
 
-ID reads 0x4B445031 with ``SEGMENTS`` = 3. STATUS bits 1 and 2 are cleared by the next
-accepted CMD write. FLAGS lives on core_clk, so a core reset clears it and an APB
-reset does not. An APB reset returns all other registers to their reset values. A
-master window read returns the field sign-extended to 32 bits, and a write takes
-``pwdata[19:0]`` into that field only, leaving the other fields, lanes and the lane
-tables unchanged.
+ID reads 0x4B445021 (0x4B445031 with ``SEGMENTS`` = 3). STATUS bits 1 and 2 are
+cleared by the next accepted CMD write. FLAGS lives on core_clk, so a core reset
+clears it and an APB reset does not. An APB reset returns all other registers to their reset
+values. A master window read returns the field sign-extended to 32 bits, and a write
+takes ``pwdata[19:0]`` into that field only, leaving the other fields, lanes and the
+lane tables unchanged.
 
 Errors
 ------
 
-A refused transfer has no effect and returns PRDATA 0.
+A refused transfer has no effect and returns PRDATA 0. The core is not ready, as the
+APB side sees it, from a core reset until the master clear after it has ended and
+``core_ready`` has crossed back, which is about 64 core_clk cycles and two apb_clk
+cycles after the release. STATUS.busy reads 1 throughout, power-up included.
 
 .. list-table::
    :header-rows: 1
@@ -673,29 +681,28 @@ A refused transfer has no effect and returns PRDATA 0.
    * - write to ID, STATUS or the obs window
      - always
    * - write to CMD
-     - ``op`` is 0, 5, 6 or 7, or busy is set, or the core is in reset
+     - ``op`` is 0, 5, 6 or 7, or STATUS.busy is set
    * - write to STEP
      - ``step`` is outside 1 to 11 (the register keeps its value)
    * - write to CAP_SLOT
      - ``slot`` is above 24 (the register keeps its value)
    * - capture, obs or master window
-     - busy is set
+     - STATUS.busy is set
    * - master window
      - ``MSEL.seg`` is 3 or names a segment that does not exist
-   * - FLAGS or any window
-     - the core is in reset
+   * - FLAGS
+     - the core is not ready
    * - an indirect transfer in wait states
      - a core reset arrives before the answer (a write may or may not have taken
        effect)
-
-The core is in reset, as the APB side sees it, while its synchronized ``core_ready``
-is low. That lasts from the core reset until a few apb_clk cycles after its release.
 
 Commands
 ========
 
 A CMD write that is accepted copies the command's arguments into held registers and
-sets busy. Later register writes take effect from the next command.
+sets busy. The core takes them when it accepts the request, and it drives the lanes'
+``cap_slot`` from its own copy. Later register writes take effect from the next
+command.
 
 .. list-table::
    :header-rows: 1
@@ -730,8 +737,8 @@ handshake crossings add a few apb_clk cycles to busy.
   the obs side to align first.
 - BATCH spends ``(512 - align_offset) x SEGMENTS`` cycles on updates and takes at most
   ``512 x SEGMENTS + 16`` cycles in all.
-- PUSH loads ``64 x SEGMENTS`` entries at about 12 cycles each (2,300 cycles at
-  ``SEGMENTS`` = 3). It waits while the lane is in reset.
+- PUSH loads ``64 x SEGMENTS`` entries at about 12 cycles each (about 1,550 cycles at
+  ``SEGMENTS`` = 2). It waits while the lane is in reset.
 - LOAD takes one load.
 
 Capture
@@ -744,17 +751,18 @@ plan, Alignment). A capture of lane L works in these steps:
 
 #. The core waits until the obs side is aligned, then picks ``T = core_count + 16``
    (mod 64) and arms the obs side with it.
-#. Record 0 is the lane's ``{cap_valid, 0, cap_window}`` in the core cycle in which
-   ``core_count`` is ``T`` and ``core_phase`` equals ``cap_phase``. Record ``k`` is
-   taken ``2k`` cycles later.
-#. Sample 0 is taken in the obs cycle in which ``obs_count`` is ``T``, and sample
-   ``k`` ``k`` obs cycles later, whether ``mon_valid`` is high or not.
+#. Record 0 is the lane's ``{cap_valid, 0, cap_window}`` for the host word sampled
+   three core_clk edges before the edge after which ``core_count`` is ``T`` and
+   ``core_phase`` equals ``cap_phase``. Record ``k`` is taken ``2k`` cycles later.
+#. Sample 0 is ``mon_valid`` and ``mon_data`` as sampled on the obs_clk edge at which
+   ``obs_count`` becomes ``T``, and sample ``k`` follows ``k`` obs cycles later,
+   whether ``mon_valid`` is high or not.
 #. The capture ends when all 512 records are written and the obs side reports done.
    If the obs side loses its alignment first, the capture ends at once with
    STATUS.error and FLAGS.cap_error set.
 
 Record ``k`` is therefore the window of host word ``w0 + 2k`` of lane L, for a ``w0``
-set by ``T``, ``cap_phase`` and the tap's delay.
+set by ``T`` and ``cap_phase``.
 
 Batch
 -----
@@ -801,6 +809,93 @@ A batch run with stale values adapts against the wrong symbols. An APB reset cle
 the ALIGN registers but not the alignment itself, so firmware may write back the
 values it had.
 
+Resets
+======
+
+Every reset port is asynchronous and active low and passes through a two-flop
+synchronizer of its own clock, so a domain is in reset from the second edge after its
+port falls to the second edge after it rises. The clocks must run during a reset, and
+both clocks of a lane during either of its resets. The resets may be asserted
+together and released in any order.
+
+Minimum lengths
+---------------
+
+A reset must last until each other domain that it affects has seen it and has
+cleared what it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Minimum low
+     - Derivation
+   * - ``core_rst_n``
+     - 48 core_clk cycles
+     - its own synchronizer (2) and three apb_clk cycles (32 core cycles) for the APB
+       side to see ``core_ready`` fall within the reset itself give 34. The lanes'
+       FIFOs need about 10 and the obs side 3 obs cycles. We take 48 for margin.
+   * - ``lane_rst_nN``
+     - 16 lane_clk cycles
+     - the lane's synchronizer (2), three core cycles for the write side to see it,
+       and the write side's 4-cycle hold before its pointer clears give 9. The rest
+       covers the unknown phase and the load acknowledge falling at the top.
+   * - ``obs_rst_n``
+     - 8 obs_clk cycles
+     - its synchronizer (2) and three core cycles (1.5 obs cycles) for
+       ``obs_aligned`` and ``obs_done`` to fall at the core give 4. We take twice that.
+   * - ``apb_rst_n``
+     - 4 apb_clk cycles
+     - its synchronizer (2) and one cycle for the core to see both requests fall give
+       3. We take 4.
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Reset
+     - Own domain
+     - Other domains
+     - First access after it
+   * - ``core_rst_n``
+     - capture, engine, push, FLAGS, core counters and both APB channels return to
+       idle. The master tables are cleared to 0 in the 64 cycles after the release.
+       The capture and obs SRAMs keep their contents.
+     - every lane's FIFO stops and restarts empty, with idle codes meanwhile, and the
+       lane tables are kept. The obs side drops its alignment and any capture. The
+       APB side sees the core not ready.
+     - the host word sampled on the third core_clk edge after the port rises is the
+       first one written. CMD writes and indirect accesses get PSLVERR until the core
+       is ready. The obs side aligns again at the first or second rising edge of
+       ``core_count[5]``, about 64 or 192 core cycles after the release.
+   * - ``lane_rst_nN``
+     - read side, pipeline and tables return to their defaults, and ``tload_ack``
+       falls. ``dac_code`` is 0 from the third lane_clk edge after the port falls to
+       the third edge after it rises, then the idle code (0x20) until the FIFO has
+       primed.
+     - the FIFO write side stops and discards host words without a flag, with
+       ``cap_valid`` at 0. ``tload_ack`` stays low.
+     - the write side takes host words from two or three core_clk edges after the
+       lane's synchronizer releases. A request still high is served after the
+       release.
+   * - ``obs_rst_n``
+     - the obs counter, alignment and capture return to idle. The obs SRAM keeps its
+       contents.
+     - the core sees ``obs_aligned`` fall
+     - alignment comes back at the next marker edge, at most 128 core cycles plus the
+       synchronizers after the release.
+   * - ``apb_rst_n``
+     - registers return to their reset values and both requests fall.
+     - a command in progress runs on (see Where requests meet). FLAGS is kept.
+     - PREADY stays low for two apb_clk cycles after the synchronizer releases, so a
+       transfer that starts during the reset or right after it completes no earlier
+       than the sixth apb_clk edge after the port rises, with the reset values and
+       the true STATUS.busy.
+
 Where requests meet
 ===================
 
@@ -814,7 +909,7 @@ Where requests meet
      - PSLVERR, the running command is not affected
    * - capture, obs or master window access during capture, batch or push
      - PSLVERR with no wait state, the SRAMs and the command's result are unchanged
-   * - FLAGS access while busy
+   * - FLAGS access while a command runs
      - served normally
    * - write to STEP, CAP_SLOT, LOAD, ALIGN or MSEL while busy
      - accepted, used from the next command on
@@ -832,15 +927,15 @@ Where requests meet
      - order is free: each code uses the old or the new value of each entry
    * - lane reset during a push or load
      - the push waits while the lane is in reset and a request still high is served
-       after the release. Every entry then holds its default or its pushed value, and
-       every entry loaded after the release holds its pushed value. Firmware pushes
-       again.
+       after the release. An entry loaded just before the reset may be cleared by
+       it. Every entry then holds its default or its pushed value, and every entry
+       loaded after the release holds its pushed value. Firmware pushes again.
    * - core reset during a push or load
      - the command ends with STATUS.aborted. The entry in flight may or may not be
-       written.
+       written, and the lane keeps its tables.
    * - core reset during a capture or batch
-     - the command ends with STATUS.aborted. The SRAMs keep what was written, so a
-       master table may be partly updated.
+     - the command ends with STATUS.aborted. The capture and obs SRAMs keep what was
+       written, and the master tables are cleared.
    * - obs reset during a capture
      - the capture ends early with STATUS.error and FLAGS.cap_error
    * - CAPTURE while the obs side is in reset or not yet aligned
@@ -849,11 +944,8 @@ Where requests meet
      - the capture completes, but its records may not match the transmitted symbols.
        The lane needs a new calibration.
    * - APB reset during a command
-     - the command completes with the arguments of its CMD write. Busy reads 1 until
-       the core drops its acknowledge, and a CMD write meanwhile gets PSLVERR.
+     - the command completes with the arguments of its CMD write, and its STATUS
+       result is lost. Busy reads 1 until the core drops its acknowledge, and a CMD
+       write meanwhile gets PSLVERR.
    * - APB reset during an indirect transfer
      - the transfer is lost, and a write may or may not have taken effect
-   * - APB transfer that starts while the APB domain is still in reset
-     - held with PREADY low, then completed with the reset values
-   * - host word while either side of the lane's FIFO is in reset
-     - discarded without a flag

@@ -11,9 +11,9 @@ switched monitor and pushes rounded values down to the lanes.
 
 The block is built in ASAP7 at 1.0625 GHz as two levels. The lane partition
 ``dpd_lane`` is hardened once and placed four times (``u_lane0`` to ``u_lane3``)
-inside the top ``kauai_dpd``. Port and register behaviour is specified in the
-Kauai-DPD interface. The targets are those of the Kauai-DPD block implementation
-specification, Targets.
+inside the top ``kauai_dpd``. Port and register behaviour, the resets and their
+minimum lengths are specified in the Kauai-DPD interface. The targets are those of
+the Kauai-DPD block implementation specification, Targets.
 
 Function
 ========
@@ -31,8 +31,8 @@ Its three windows are:
 A window is a 6-bit index (oldest symbol in the two high bits) into that segment's
 table of 64 signed 4-bit corrections. The code is the level map entry of symbol ``n``
 plus the corrections of each existing segment, saturated to 0..255. ``SEGMENTS`` in
-``dpd_pkg`` sets the size. It is planned at 3 and may drop to 2, which removes seg 0.
-Throughput is the same in both cases.
+``dpd_pkg`` sets the size. It is 2, chosen at the first synthesis (see First
+synthesis), so seg 0 does not exist. Throughput is the same at 2 and 3.
 
 The lane contains these units:
 
@@ -40,16 +40,13 @@ The lane contains these units:
   core_clk cycle, so a host gap travels as an invalid word
 - ``capture_tap`` on the write side, which gives the 7-symbol history of slot
   ``cap_slot`` to the top on core_clk
-- ``window_former``, which holds the previous, current and next word and registers
-  ``SEGMENTS`` x 25 indices
+- ``window_former``, which holds the current word and registers the symbol stream
+  around it
 - ``corr_table`` (one per segment) and ``level_map``, clock-gated flops written only
   through the load port
-- 25 ``slot_datapath`` columns with the read muxes in two registered halves, the level
-  lookup, the adder and the saturating output register
+- 25 ``slot_datapath`` columns with the read muxes in two registered halves, the
+  correction sum, the level lookup and the saturating output register
 - ``table_load``, the single-entry load port from core_clk
-
-An invalid or missing word gives the idle code (level map entry 0, no correction)
-in all 25 slots.
 
 Lane pipeline
 -------------
@@ -64,22 +61,26 @@ allows 7.
    * - Edge
      - Register
    * - 1
-     - FIFO read word (``w``)
+     - FIFO read word ``w`` and its valid bit
    * - 2
-     - next word (``w+1``) read, ``w`` held as current, ``w-1`` as previous
+     - ``w`` as the current word while ``w+1`` is read
    * - 3
-     - window indices, ``SEGMENTS`` x 25 x 6 bits, symbol ``n`` and the word's valid
+     - symbol stream of ``w``: its 25 symbols, the last two symbols of ``w-1`` (four
+       with ``SEGMENTS`` = 3) and the first two of ``w+1``, with the valid bit
    * - 4
-     - first read-mux half, 16:1 on index ``[3:0]`` for each of the four groups of
-       index ``[5:4]``
+     - first read half, 16:1 on index ``[3:0]`` for each of the four groups of index
+       ``[5:4]``, with the group selects and symbol ``n``
    * - 5
-     - second half, 4:1 on index ``[5:4]``, and the level lookup
+     - correction sum (6-bit signed, after the 4:1 on index ``[5:4]``) and the level
+       of symbol ``n``
    * - 6
-     - sum and saturation, which is the ``dac_code`` output register
+     - level plus sum, saturated, which is the ``dac_code`` output register
 
-The code of word ``w`` therefore leaves on edge 6. The seventh edge is kept spare
-for the table fanout in case placed timing needs it. The valid bit rides along
-every stage and selects the idle code at edge 6.
+The window indices are wired from the stream register, so they need no register of
+their own. The seventh edge is kept spare for the table fanout in case placed timing
+needs it. An invalid or missing word enters edge 2 as zero symbols, and its valid
+bit forces the sum at edge 5 to zero, so all 25 slots give the idle code
+(``level[0]``).
 
 Top level
 ---------
@@ -93,12 +94,17 @@ The top contains:
 - ``lms_engine``, clock-gated when idle, which adds a rounded and scaled error to the
   master entries that each record indexes, retiring one entry per core cycle
 - one two-clock 64x64 master table per lane, both ports on core_clk
-- ``table_push``, which rounds all master entries of one lane to 4 bits and loads it
-  through that lane's load port
-- ``apb_regs`` on apb_clk, the register file, command and access channels to core_clk
+- ``table_push``, which rounds all master entries of one lane to 4 bits and loads
+  them through that lane's load port
+- ``core_ctrl``, which takes commands and register accesses from the APB side, owns
+  the SRAM ports and keeps FLAGS
+- ``apb_regs`` on apb_clk, the register file and the command and access channels
+  to core_clk
 
 The four master tables share one read address, one write address, one write data
 bus and one mask, and have their own enables. Only one lane is adapted at a time.
+The tables have no reset, so after every core reset ``core_ctrl`` writes zero to all
+64 words of all four (64 cycles) before it reports ready.
 
 Engine pipeline
 ---------------
@@ -115,7 +121,7 @@ goes through these stages:
    * - r
      - the master table samples the read address
    * - r+1
-     - read data registered (D), or the newer value from S or W
+     - read data registered (D), or the newer value by forwarding
    * - r+2
      - sum registered (S), saturated to 20 bits
    * - r+3
@@ -123,34 +129,33 @@ goes through these stages:
    * - r+4
      - a read here sees the new value in the SRAM
 
-An update of the same entry and field issued before the previous one is written
-takes the newer value by forwarding:
+A record takes ``SEGMENTS`` consecutive slots in field order, so earlier updates of
+the same field are always a multiple of ``SEGMENTS`` slots back. One forwarding path
+is therefore enough for each value of ``SEGMENTS``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 25 30 45
 
    * - Distance between reads
      - Newer value from
-     - Enters
+     - Built for
    * - 1
-     - S
-     - the sum, in place of D
+     - never the same field
+     - none
    * - 2
-     - S
-     - D
+     - S into D
+     - ``SEGMENTS`` = 2
    * - 3
-     - W
-     - D (the SRAM returns the old word on the write edge)
+     - W into D (the SRAM returns the old word on the write edge)
+     - ``SEGMENTS`` = 3
    * - 4 and more
      - SRAM
      - normal read
 
 The LMS loop is therefore four cycles, which is the specification's limit, and every
 batch gives exactly the result of updating the entries one after another. The
-reference model is written that way. Note that a record occupies ``SEGMENTS``
-cycles, so two consecutive records that index one entry meet at a distance of 3
-with ``SEGMENTS`` = 3 and 2 with ``SEGMENTS`` = 2.
+reference model is written that way.
 
 Clocking
 ========
@@ -223,18 +228,20 @@ synchronizer is the two-flop ``sync_2ff`` wrapper.
    * - FIFO reset hand-over
      - both, in the lane
      - core-side reset, lane-side reset
-     - each side's reset is synchronized into the other clock. Both sides stop at
-       once, clear their pointer after 4 cycles of hold, and leave hold only when
-       both resets are gone.
+     - each side's reset is synchronized into the other clock by flops without a
+       reset. Both sides stop at once, clear their pointer after 4 cycles of hold,
+       and leave hold only when both resets are gone.
    * - Table load
      - core to lane
      - ``tload_req``, with ``tload_addr`` and ``tload_data`` held
      - four-phase handshake. The request is synchronized in the lane, and the address
-       and data are qualified by it because the top holds them until the acknowledge.
+       and data are qualified by it because the top holds them until the
+       acknowledge, across a core reset too.
    * - Load acknowledge
      - lane to core
      - ``tload_ack``
-     - synchronized at the top
+     - synchronized at the top, by flops that leave reset high so that the first
+       load after a core reset waits for the lane's true level
    * - Lane status
      - lane to core
      - ``status_underflow``
@@ -244,11 +251,13 @@ synchronizer is the two-flop ``sync_2ff`` wrapper.
      - core to obs
      - ``align_marker`` (``core_count[5]``), ``core_ready``
      - the obs counter loads a constant once, at the first rising edge of the
-       synchronized marker after reset, and is free-running afterwards
+       synchronized marker while the core is ready, and is free-running afterwards.
+       The marker synchronizer leaves reset high, so its filling after a reset is
+       never taken for an edge.
    * - Alignment state
      - obs to core
      - ``obs_aligned``
-     - synchronized, gates the capture start
+     - synchronized, gates the capture start and ends a capture when it falls
    * - Capture start
      - core to obs
      - ``cap_arm`` level, start count ``T`` held
@@ -265,22 +274,17 @@ synchronizer is the two-flop ``sync_2ff`` wrapper.
      - core reads only after the synchronized done
    * - APB commands
      - apb to core and back
-     - ``cmd_req``, ``cmd_ack``, held arguments, result bits
-     - four-phase. Arguments are copied at the CMD write and held. The result is held
-       with the acknowledge.
+     - ``cmd_req``, held arguments, ``cmd_ack`` with its error bit, ``core_busy``,
+       ``core_ready``
+     - four-phase. Arguments are copied at the CMD write and taken by the core when
+       it accepts the request. ``cap_slot`` reaches the lanes from the core's copy.
+       The request synchronizer leaves reset high, so the core never replays a
+       request from before its reset.
    * - APB access
      - apb to core and back
-     - ``acc_req``, ``acc_ack``, address, write data, write flag, read data, error
-     - four-phase. The request side holds address and data, the core holds read data
-       and error while its acknowledge is high.
-   * - Core readiness
-     - core to apb
-     - ``core_ready``
-     - synchronized, aborts both channels when it falls
-   * - Capture slot
-     - apb to core
-     - ``cap_slot`` to the four lanes
-     - a held command argument, static while any capture runs
+     - ``acc_req``, ``acc_ack``, address, write data, write flag, MSEL, read data
+     - four-phase. The APB side holds the request fields, the core holds the read
+       data while its acknowledge is high.
    * - Resets
      - port to its domain
      - each ``*_rst_n``
@@ -292,89 +296,13 @@ Resets
 Each domain has an asynchronous active-low reset port, which passes through one
 two-flop synchronizer of that domain. All other flops reset synchronously or not at
 all, because the kit's scan flops have no asynchronous reset. The clock must
-therefore run while its reset is asserted. A domain in reset holds its handshake
-outputs low and accepts no transfer, and every handshake returns to idle when either
-side is reset. A domain leaves reset on the second rising edge of its clock after
-its port rises and accepts a transfer from the third.
+therefore run while its reset is asserted, and both clocks of a lane must run while
+either of its resets is, because the FIFO's reset hand-over uses both.
 
-Minimum lengths
----------------
-
-A reset must last until each other domain that it affects has seen it and has
-cleared what it must.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 64
-
-   * - Reset
-     - Minimum low
-     - Derivation
-   * - ``core_rst_n``
-     - 48 core_clk cycles
-     - its own synchronizer (2) and three apb_clk cycles (30 ns, 32 core cycles) for
-       the APB side to see ``core_ready`` fall give 34. The obs side needs 3 obs
-       cycles (6 core) and the lanes 3 + 4 cycles. We take 48 for margin.
-   * - ``lane_rst_nN``
-     - 16 lane_clk cycles
-     - the lane's synchronizer (2), three core cycles for the write side to see it,
-       and the write side's 4-cycle hold before its pointer clears give 9. The rest
-       covers the unknown phase and the load acknowledge falling at the top.
-   * - ``obs_rst_n``
-     - 8 obs_clk cycles
-     - its synchronizer (2) and three core cycles (1.5 obs cycles) for
-       ``obs_aligned`` and ``obs_done`` to fall at the core give 4. We take twice that.
-   * - ``apb_rst_n``
-     - 4 apb_clk cycles
-     - its synchronizer (2) and one cycle for the core to see both requests fall give
-       3. We take 4.
-
-Each reset alone
-----------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 28 30 28
-
-   * - Reset
-     - Own domain
-     - Other domains
-     - First access after it
-   * - ``core_rst_n``
-     - capture, engine, push, FLAGS, core counters and both APB channels return to
-       idle. Master, capture and obs SRAMs keep their contents, so a batch that was
-       running leaves a partly updated master table.
-     - every lane's FIFO stops and restarts empty, with idle codes meanwhile, and the
-       lane tables are kept. The obs side drops its alignment and any capture. The
-       APB side sees ``core_ready`` fall, ends a command with STATUS.aborted and an
-       access with PSLVERR.
-     - the host word sampled on the third core_clk edge after the port rises is the
-       first one written. CMD writes and indirect accesses get PSLVERR until the APB
-       side sees ``core_ready`` again. All lanes need a new calibration.
-   * - ``lane_rst_nN``
-     - read side, pipeline and tables return to their defaults, and ``tload_ack``
-       falls. ``dac_code`` is 0 during the reset and the idle code (0x20) until the
-       FIFO has primed.
-     - the FIFO write side stops and discards host words without a flag. A load or
-       push to the lane waits with its request high.
-     - a request still high is served after the release. The lane's level map and
-       tables must be loaded again and the lane calibrated.
-   * - ``obs_rst_n``
-     - the obs counter, alignment and capture return to idle. The obs SRAM keeps its
-       contents.
-     - a capture in progress ends early with ``cap_error``. A new capture waits at the
-       core until the obs side is aligned again.
-     - alignment comes back at the next marker edge, at most 128 core cycles plus the
-       synchronizers after the release. All lanes need a new calibration.
-   * - ``apb_rst_n``
-     - registers return to their reset values and both requests fall.
-     - a running command completes with the arguments of its CMD write. An access in
-       flight may or may not have reached the core.
-     - a transfer that starts before the release waits with PREADY low and completes
-       afterwards with the reset values. STATUS.busy stays set until the core drops
-       its acknowledge.
-
-The resets may be asserted together and released in any order.
+A domain in reset holds its handshake outputs low and accepts no transfer, and every
+handshake returns to idle when either side is reset. The minimum lengths, what each
+reset does to the other domains and the first access after each are specified in
+the Kauai-DPD interface, Resets.
 
 Scan and clock gating
 =====================
@@ -387,7 +315,7 @@ Scan and clock gating
   a ``DLLx1`` lockup latch, and no chain ends on a synchronizer's first stage.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper with
   ``SE`` on ``scan_en``. Each ``corr_table``, the ``level_map`` and the
-  ``lms_engine`` each have a gate.
+  ``lms_engine`` have a gate, which is also open during reset.
 - The lane's Liberty views leave ``scan_en`` free, so one set serves both modes at
   the top.
 
@@ -397,16 +325,17 @@ Alignment
 A free-running core_clk toggle ``core_phase`` and a 6-bit ``core_count`` that steps
 on every second core cycle are cleared only by the core reset. After an obs or core
 reset the obs side waits for the first rising edge of the synchronized
-``core_count[5]`` and loads the 6-bit ``obs_count`` with a constant. It never
+``core_count[5]`` and loads its own 6-bit ``obs_count`` with a constant. It never
 reloads until the next reset, so the two counts keep a fixed difference.
 
 A capture is armed with a start count ``T`` that is 16 counts (32 core cycles)
-ahead. Both sides start when their count reaches ``T``, so record ``k`` and sample ``k``
-have the same time relation in every capture. The remaining constant has two parts:
-``align_offset`` in whole samples and ``cap_phase`` for the odd core cycle. Both are
-kept per lane, because the FIFO residence and the path to the monitor differ from
-lane to lane. Firmware finds them by correlation, and the Kauai-DPD interface, Alignment
-calibration, says when it must do so again.
+ahead, and both sides start when their count reaches ``T``, so record ``k`` and
+sample ``k`` have the same time relation in every capture. The remaining constant has two parts, ``align_offset`` in whole
+samples and ``cap_phase`` for the odd core cycle. Both are kept per lane, because
+the FIFO residence and the path to the monitor differ from lane to lane. After a
+core reset the pairing can move by one core cycle, because ``core_phase`` restarts,
+and after an obs reset by one sample. Firmware finds both values by correlation, as
+the Kauai-DPD interface, Alignment calibration, describes.
 
 Floorplan
 =========
@@ -417,28 +346,21 @@ east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 22 78
 
    * - Region
-     - Size (estimate)
      - Contents
    * - die
-     - 288 x 144 um
      - 2:1 outline, long side south
    * - lanes (4)
-     - 54 x 134 um each
      - in a row on the south edge, lane 0 west, each under its DAC pins
    * - lane channels
-     - 8 um (10 at most)
-     - repeaters and synchronizers under partial blockages
-   * - west tower
-     - 32 um wide, full height
+     - 10 um at most, repeaters and synchronizers under partial blockages
+   * - west tower, full height
      - six SRAMs, engine, capture controller, APB slave
    * - north strip
-     - 6 um
      - host port buffers, table-load, capture and APB wires, core_clk trunk
    * - south strip
-     - 4 um
      - DAC output buffers
 
 Inside a lane the FIFO write side and capture tap sit at the north pins, the tables
@@ -478,16 +400,15 @@ Pins
      - west, beside the 128x64
    * - APB
      - ``apb_*``, ``apb_clk``, ``apb_rst_n``
-     - 84
+     - 83
      - east
    * - scan
      - ``scan_en``, ``scan_in`` [19:0], ``scan_out`` [19:0]
      - 41
      - east
 
-The densest edge is under a lane, where 202 pins share 54 um, a pitch of about
-0.27 um, or five M5 tracks. A lane has 102 pins on its north edge and 202 on its
-south edge.
+The densest edge is the south edge of a lane, with 202 pins across the lane's width.
+A lane has 102 pins on its north edge.
 
 Routing and power
 -----------------
@@ -528,132 +449,131 @@ Clock trees
 Sizes and margins
 =================
 
-Lane area
----------
+First synthesis
+---------------
 
-The lane at ``SEGMENTS`` = 3 is dominated by flops and read muxes. Areas are those of
-``SDFHx1`` (0.3645 um2) and about 0.9 um2 for a 16:1 mux bit.
+The first synthesis ran at full size with Yosys and ABC on the SS Liberty, first at
+``SEGMENTS`` = 3 and then at 2. Cell counts include the buffers that ABC inserts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 34 22 22 22
 
-   * - Group
-     - Flops
-     - Area (um2)
-   * - FIFO storage, 16 x 51
-     - 816
-     - 297
-   * - FIFO pointers, synchronizers, priming
-     - 60
-     - 22
-   * - capture tap, three words and the window
-     - 170
-     - 62
-   * - window former, three words
-     - 153
-     - 56
-   * - window indices, symbol and valid (edge 3)
-     - 501
-     - 183
-   * - correction tables and level map
-     - 800
-     - 292
-   * - first mux half, index ``[5:4]``, symbol (edge 4)
-     - 1,401
-     - 511
-   * - second half and level (edge 5)
-     - 501
-     - 183
-   * - output register (edge 6)
-     - 200
-     - 73
-   * - load port and reset synchronizers
-     - 20
-     - 7
-   * - flops in total
-     - 4,622
-     - 1,685
-   * - 16:1 read muxes, 3 x 25 x 16
-     -
-     - 1,080
-   * - second-half and level muxes, adders, FIFO read mux
-     -
-     - 250
-   * - enables of table and FIFO entries
-     -
-     - 160
-   * - table fanout buffers, taps, control
-     -
-     - 400
+   * - Item
+     - Estimate
+     - ``SEGMENTS`` = 3
+     - ``SEGMENTS`` = 2
    * - lane cells
+     - 28,000
+     - 51,120
+     - 36,849
+   * - lane flops
      -
-     - about 3,600
+     - 3,778
+     - 3,093
+   * - lane cell area
+     - 3,600 um2
+     - 5,467 um2
+     - 4,017 um2 (4,242 with scan flops)
+   * - lane SLVT share
+     - 28% at most
+     -
+     - 19.1%
+   * - top cells (own)
+     - 12,000
+     - 5,193
+     -
+   * - top flops (own)
+     -
+     - 893
+     -
+   * - top cell area (own)
+     - 1,350 um2
+     - 653 um2 (718 with scan flops)
+     -
+   * - top SLVT share
+     - 28% at most
+     - 22.8%
+     -
+   * - block cells
+     - 124,000
+     - about 209,700
+     - about 152,600
+   * - lane outline, die
+     - 54 x 134 um, 288 x 144 um
+     - placement run record (runs/)
+     - placement run record (runs/)
 
-At 50% the lane core needs 7,200 um2, which gives the 54 x 134 um outline. The
-starting utilization is held low because the lane is bound by table fanout. At
-``SEGMENTS`` = 2 the tables, indices and first-half registers lose a third, and the
-outline may shrink after the first synthesis.
+At ``SEGMENTS`` = 3 the lane came out 1.8 times the estimate. Most of it is the first
+read half, 1,200 one-bit 16:1 muxes (25 slots, 3 segments, 4 groups, 4 bits) that
+map to trees of about 20 cells each. An area-oriented ABC script changed the count by
+only 1%, so the size comes from the structure and not from the mapping. We set
+``SEGMENTS`` to 2, which removes one table, a third of the read muxes and a third of
+the stream and first-half registers. The top's own logic came out under half of its
+estimate.
 
-Utilization is measured by the project's script. In the lane it is cell area, taps
-included, over the lane's core. At the top it is the top's own standard-cell area
-over the rows where top logic is placed, which is the core less the lanes, the SRAMs
-with their halos, the channels and the two strips. The strips and channels hold only
-port buffers, repeaters and synchronizers under partial blockages and are left out
-of the figure.
+The block is then about 4 x 36,849 + 5,193 = 152,600 cells against the
+specification's 124,000. We correct the planned size to about 37,000 cells per lane
+and about 5,200 of the top's own, because nothing is cut or padded to reach a size.
+The top's figures above were taken at ``SEGMENTS`` = 3, and the engine and push
+logic change little at 2.
 
-Top area and die
-----------------
+Lane and die
+------------
 
-The top's own logic is about 1,350 um2 (12,000 cells of about 0.11 um2). At 52% it
-needs about 2,600 um2 of rows. The six SRAMs take 8.36 um by 187.6 um of height in
-total (1,568 um2), about 2,070 um2 with their halos. A tower 32 um wide over the full
-144 um height holds 4,608 um2 and leaves about 2,540 um2 of rows, which is 53% for
-the estimate. The left column (two 64x64 and the 256x32) is 98 um tall and the right
-column (two 64x64 and the 128x64) 90 um, so both fit the height with room for the
-channel mouths.
+At 50% the lane core must hold about 4,242 / 0.5 = 8,500 um2 plus its taps. The
+starting utilization is held low because the lane is bound by table fanout.
 
-The die is the smallest 2:1 outline that holds these:
+The top's own logic (718 um2 with scan flops) needs about 1,380 um2 of rows at 52%.
+The six SRAMs take 8.36 um by 187.6 um of height in total (1,568 um2). The left
+column (two 64x64 and the 256x32) is 98 um tall and the right column (two 64x64 and
+the 128x64) 89.6 um, and two columns with their halos and the logic channel set the
+tower's smallest width.
 
-- width: four lanes (216 um), three lane channels and one channel to the tower
-  (32 um), the tower (32 um) and core margins (8 um), which is 288 um
-- height: lane (134 um), north strip (6 um) and south strip (4 um), which is 144 um
+The floorplan step (``flow/outline.py``) computes the outline from the synthesized
+cell areas: the smallest 2:1 die whose height holds a lane at 50% with the two
+strips, and whose width holds the four lanes, the channels and a tower at 52%. The
+resulting lane outline and die are recorded with the placement run in runs/.
 
-Both figures are resized from the first synthesized cell area, and the outline becomes
-a goal at RTL freeze.
+Utilization is measured by ``flow/check_floorplan.py``. In the lane it is cell area,
+taps included, over the lane's core. At the top it is the top's own standard-cell
+area over the rows where top logic is placed, which is the tower less the SRAMs with
+their halos. The strips and channels hold only port buffers, repeaters and
+synchronizers under partial blockages and are left out of the figure.
 
 Hold buffers
 ------------
 
 Hold buffers must stay under 8% of standard-cell area at each level separately.
 
-- Lane: 8% of 3,600 um2 is about 290 um2, or about 5,000 ``HB1xp67`` cells. Hold
+- Lane: 8% of 4,242 um2 is about 340 um2, or about 5,800 ``HB1xp67`` cells. Hold
   pressure is on the short FIFO paths at FF, the host inputs and the scan hops.
-- Top: 8% of 1,350 um2 is only about 110 um2, or about 1,900 ``HB1xp67``. The 754 SRAM
-  inputs at two to three buffers each would need 88 to 132 um2. Because the four
+- Top: 8% of 718 um2 is only about 57 um2, or about 980 ``HB1xp67``. The 754 SRAM
+  input pins at two to three buffers each would need 88 to 132 um2. Because the four
   master tables share address, data and mask nets, unused bits are tied and the
   obs SRAM's sample is repeated in all four slots, only about 120 SRAM input nets
-  are driven, which is about 20 um2 at the same rate. The early clock taps remove
+  are driven, which is 14 to 21 um2 at the same rate. The early clock taps remove
   most of the rest.
 
 Vt mix
 ------
 
-SLVT is limited to 28% of cells at each level, which is about 7,800 cells in a lane of
-28,000 and 3,400 at the top. Flops and clock buffers are kept out of SLVT, so the
+SLVT is limited to 28% of cells at each level, which is about 10,400 cells in a lane
+of 37,000 and 1,450 at the top. Flops and clock buffers are kept out of SLVT, so the
 share goes to the paths that need it, mainly the read-mux halves and the sum. The
-first synthesis gives the real share.
+first synthesis gives 19.1% in the lane and 22.8% at the top.
 
 FIFO depth
 ----------
 
 With continuous traffic the read side starts when its synchronized view of the fill
-reaches 4. By then 6 to 7 words are written, because the write pointer arrives two to
-three cycles late. The write side sees the read pointer equally late, so it sees 8 to
-10 words. Eight words would report full at the first start (R1). Sixteen words, the
-next size with Gray pointers, leave six words of margin on the write side and four
-on the read side. Since the two clocks have the same frequency, the residence stays
-put between resets.
+reaches 4, two to three cycles after the words were written. The write side sees the
+read pointer equally late, and in simulation it sees 7 to 9 words of 16 in steady
+traffic. Eight words would report full at the first start (R1). Sixteen words, the
+next size with Gray pointers, leave seven words of margin on the write side and
+four on the read side. Since the two clocks have the same frequency, the residence
+stays put between resets. After an overflow the FIFO stays nearly full, so a lane
+reset is needed to re-centre it.
 
 Port budgets
 ------------
@@ -682,7 +602,7 @@ period less the port budget and the uncertainty.
    * - ``mon_*``
      - input 940 ps
      - 887 ps
-     - across the tower to the obs_capture registers
+     - across the tower to the obs_capture input registers
    * - ``apb_*``
      - 5 ns in and out
      - 4.7 ns
@@ -703,42 +623,3 @@ Two cases need more than the sign-off measure:
   paths, and its hold-buffer budget is kept for the SRAMs.
 
 Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
-
-First synthesis
-===============
-
-The estimates above are replaced by the first synthesis at full size. ``SEGMENTS``
-stays 3 unless that synthesis shows the lane cannot close, and the value chosen is
-entered here.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 25 35
-
-   * - Item
-     - Estimate
-     - First synthesis
-   * - ``SEGMENTS``
-     - 3
-     - open
-   * - lane cells
-     - 28,000
-     - open
-   * - lane cell area
-     - 3,600 um2
-     - open
-   * - top cells (own)
-     - 12,000
-     - open
-   * - top cell area (own)
-     - 1,350 um2
-     - open
-   * - lane outline at 50%
-     - 54 x 134 um
-     - open
-   * - die
-     - 288 x 144 um
-     - open
-   * - SLVT share, lane and top
-     - 28% at most
-     - open
