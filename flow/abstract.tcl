@@ -1,0 +1,26 @@
+set input 3_place.odb
+set_thread_count $::env(THREADS)
+read_db $::env(OUT_DIR)/$input
+
+# LIBERTY
+# One corner a session. With several loaded, every view takes the slow clock-to-output.
+set corner $::env(CORNER)
+foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIB)] {
+  read_liberty $lib
+}
+
+# CONSTRAINTS
+# The SDC's view setting drops the clock ports' driving cell, which would be counted into every
+# arc, and leaves scan_en free, so that one view serves both modes at the top.
+set ::timing_view 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(OUT_DIR)/$::env(TOP)_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$::env(TOP).lef
+}
