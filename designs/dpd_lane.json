@@ -17,7 +17,7 @@
     "data": ["tests/cases"],
     "instance": "dut.u_lane0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=adapt", "+test=lms", "+test=align", "+test=reset_alone", "+test=reset_all +seed=3", "+test=reset_sweep", "+test=flags"],
+    "plusargs": ["+test=workload", "+test=adapt", "+test=lms", "+test=align", "+test=reset_alone", "+test=reset_all +seed=3", "+test=reset_sweep", "+test=lane_reset_load", "+test=flags"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
