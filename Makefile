@@ -19,8 +19,6 @@ export THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB MACRO_NAMES DO
 # A level's settings reach its scripts without their prefix (dpd_lane_UTILIZATION as UTILIZATION).
 level_env = $(foreach var,$(sort $(filter $(1)_%,$(.VARIABLES))),$(patsubst $(1)_%,%,$(var))='$(strip $($(var)))')
 
-# The constraints engineer's SDC once it exists, else a bring-up copy in the build folder
-sdc_of = $(if $(wildcard $($(1)_SDC)),$($(1)_SDC),$(BUILD)/$(1)/bringup_func.sdc)
 
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_splash -threads $(THREADS)
@@ -31,7 +29,7 @@ define run
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "[$(1)] $(2)"
 	@start=$$(date +%s); \
-	  env $(call level_env,$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) $(3) \
+	  env $(call level_env,$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) $(3) \
 	    > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/logs/wall_times.txt
 endef
@@ -87,7 +85,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/pdn
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 $(BUILD)/%/stamps/gpl: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$*,$^ $(call sdc_of,$*) flow/load.tcl flow/global_place.tcl flow/scan.py,$(place_settings))
+	$(call stamp,$*,$^ $($*_SDC) flow/load.tcl flow/global_place.tcl flow/scan.py,$(place_settings))
 
 $(BUILD)/kauai_dpd/stamps/gpl: $(BUILD)/dpd_lane/dpd_lane_SS.lib
 
@@ -97,7 +95,7 @@ $(BUILD)/%/3_2_place_scan.odb: $(BUILD)/%/stamps/gpl
 
 # REPAIR AND DETAILED PLACEMENT
 $(BUILD)/%/stamps/place: $(BUILD)/%/3_2_place_scan.odb FORCE
-	$(call stamp,$*,$^ $(call sdc_of,$*) flow/load.tcl flow/place.tcl,$(place_settings))
+	$(call stamp,$*,$^ $($*_SDC) flow/load.tcl flow/place.tcl,$(place_settings))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	$(call run,$*,3_3_place,$(OPENROAD) flow/place.tcl)
@@ -113,7 +111,7 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/stamps/picture
 # LANE ABSTRACT
 # One corner a session, or the fast view takes the slow clock-to-output.
 $(BUILD)/dpd_lane/stamps/abstract: $(BUILD)/dpd_lane/3_place.odb FORCE
-	$(call stamp,dpd_lane,$^ $(call sdc_of,dpd_lane) flow/load.tcl flow/abstract.tcl,$(place_settings))
+	$(call stamp,dpd_lane,$^ $(dpd_lane_SDC) flow/load.tcl flow/abstract.tcl,$(place_settings))
 
 $(BUILD)/dpd_lane/dpd_lane.lef $(BUILD)/dpd_lane/dpd_lane_SS.lib &: $(BUILD)/dpd_lane/stamps/abstract
 	$(call run,dpd_lane,4_abstract_SS,env CORNER=SS $(OPENROAD) flow/abstract.tcl)
@@ -149,6 +147,8 @@ ci-flow: $(BUILD)/dpd_lane/3_2_place_scan.odb
 
 # Settings of a level for a script run by hand: eval "$(make -s env-dpd_lane)"
 env-%:
-	@echo "export $(call level_env,$*) LEVEL=$* OUT_DIR=$(BUILD)/$* SDC_FILE=$(call sdc_of,$*) \
+	@echo "export $(call level_env,$*) LEVEL=$* OUT_DIR=$(BUILD)/$* SDC_FILE=$($*_SDC) \
 	  $(foreach var,THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB MACRO_NAMES DONT_USE TIE_HI TIE_LO \
 	  TAP_CELL SITE LOCKUP_CELL SET_RC TRACKS FLOP_LIB LIBS_SS LIBS_TT LIBS_FF,$(var)='$($(var))')"
+
+include flow/ci.mk

@@ -367,6 +367,17 @@ def chain_rules(block):
                     stray.append(a.getName())
         check(not stray, f"chain {port_in}: each first stage feeds only its second stage {stray[:2]}")
 
+    # One driver a net, so stitching joined no chain to a tie net or a functional net
+    shorted = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        drivers = sum(1 for it in net.getITerms() if it.isOutputSignal())
+        drivers += sum(1 for bt in net.getBTerms() if bt.getIoType() == "INPUT")
+        if drivers > 1:
+            shorted.append(net.getName())
+    check(not shorted, f"no net with two drivers {shorted[:3]}")
+
     flops = [inst.getName() for inst in block.getInsts() if scan.SCAN_FLOP.match(inst.getMaster().getName())]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
@@ -407,7 +418,8 @@ def main():
     layer_rules(placed)
     chain_rules(placed)
     print(f"{len(failures)} of the floorplan and scan targets missed")
-    sys.exit(1 if failures else 0)
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,3 @@
-"""Floorplan of a level on OpenDB: outline, rows, SRAMs, pins, blockages, taps and the scan flop swap."""
 import json
 import os
 import re

@@ -17,7 +17,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 estimate_parasitics -placement
 report_worst_slack -max > $::env(OUT_DIR)/reports/3_1_gpl_slack.txt
 report_tns >> $::env(OUT_DIR)/reports/3_1_gpl_slack.txt
-report_design_area >> $::env(OUT_DIR)/reports/3_1_gpl_slack.txt
+report_design_area
 
 # Cells added by repair take their supplies from the rules stored with the grid
 global_connect

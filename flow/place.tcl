@@ -24,7 +24,7 @@ estimate_parasitics -placement
 set reports $::env(OUT_DIR)/reports
 report_worst_slack -max > $reports/3_place_slack.txt
 report_tns >> $reports/3_place_slack.txt
-report_design_area >> $reports/3_place_slack.txt
+report_design_area
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end > $reports/3_place_paths.txt
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout input_pin} -digits 1 >> $reports/3_place_paths.txt

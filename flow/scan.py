@@ -1,4 +1,3 @@
-"""Scan insertion on OpenDB: flop swap after floorplan, chain stitching by location after global placement."""
 import fnmatch
 import os
 import re
@@ -324,6 +323,9 @@ def main():
         print("\n".join(line for line in lines if line.startswith("chain")))
     else:
         sys.exit(f"scan: unknown command {command}")
+
+    # Lockup latches and port buffers take their supplies from the rules stored with the grid
+    design.evalTclString("global_connect")
     design.writeDb(db_out)
 
 

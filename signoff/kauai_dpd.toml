@@ -147,3 +147,9 @@ from = ["lane_rst_n*"]
 to = ["u_lane*.lane_rst_n"]
 modes = ["func"]
 reason = "each lane reset port only passes to its lane, whose own run checks the reset synchronizer there"
+
+# Lane partition: views of the placed lane until it is routed
+[[macro]]
+name = "dpd_lane"
+lef = "build/dpd_lane/dpd_lane.lef"
+lib = { slow = "build/dpd_lane/dpd_lane_SS.lib", typical = "build/dpd_lane/dpd_lane_TT.lib", fast = "build/dpd_lane/dpd_lane_FF.lib" }

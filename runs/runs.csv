@@ -1,0 +1,14 @@
+run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,wall_s,record
+01,dpd_lane,3,synth,51087,5464,,,,,,,14.5,35,01_first_synthesis.rst
+01,kauai_dpd,3,synth,5193,653,,,,,,,22.8,8,01_first_synthesis.rst
+02,dpd_lane,3,place,,,46.9,31.25,0,,,,,305,02_lane_scan_enable.rst
+03,dpd_lane,3,place,46112,,46.9,16.37,0,,,,6.1,370,02_lane_scan_enable.rst
+04,dpd_lane,3,place,46112,,46.9,16.37,0,,,,6.1,370,03_floorplan_check.rst
+05,dpd_lane,2,synth,36849,4017,,,,,,,19.1,30,01_first_synthesis.rst
+05,kauai_dpd,2,synth,5178,646,,,,,,,24.6,8,01_first_synthesis.rst
+06,kauai_dpd,2,place,,,,,,,,,,345,04_top_fence_and_pins.rst
+07,kauai_dpd,2,global place,,,,,,,,,,83,04_top_fence_and_pins.rst
+08,kauai_dpd,2,place,6325,,,3.80,0,,,,13.3,55,04_top_fence_and_pins.rst
+09,kauai_dpd,2,place,,,50.3,-105.56,-2184.98,,,,,,05_scan_port_buffers.rst
+10,dpd_lane,2,place,33347,,46.7,43.45,0,,,,10.5,220,05_scan_port_buffers.rst
+10,kauai_dpd,2,place,6467,,50.4,4.45,0,,,,13.0,80,05_scan_port_buffers.rst
