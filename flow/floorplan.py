@@ -132,10 +132,10 @@ def lane_floorplan(plan):
     spread(north, ports(r"sym_in\[\d+\]"), 0, width)
     spread(south, ports(r"dac_code\[\d+\]"), 0, width)
     north.add(ports("core_clk")[0], width / 2)
-    north.add(ports("core_rst_n")[0], width / 2 + 1)
-    north.add(ports("sym_valid")[0], width / 2 - 1)
+    north.add(ports("core_rst_n")[0], width / 2 + um(1))
+    north.add(ports("sym_valid")[0], width / 2 - um(1))
     south.add(ports("lane_clk")[0], width / 2)
-    south.add(ports("lane_rst_n")[0], width / 2 + 1)
+    south.add(ports("lane_rst_n")[0], width / 2 + um(1))
 
     # The top's tower is west, so its wires enter at the west end of the north edge
     control = []
@@ -253,7 +253,6 @@ def top_floorplan(outline):
         box = inst.getBBox()
         odb.dbBlockage_create(block, box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
 
-    first = lanes[0].getBBox()
     last = lanes[3].getBBox()
 
     # PINS

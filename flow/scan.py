@@ -77,7 +77,7 @@ def next_flop(inst):
         for current in frontier:
             for load in current.getITerms():
                 target = load.getInst()
-                if load.isOutputSignal() or target == inst:
+                if load.isOutputSignal() or target.getName() == inst.getName():
                     continue
                 if SCAN_FLOP.match(target.getMaster().getName()):
                     if load.getMTerm().getName() == "D":
@@ -108,11 +108,12 @@ def serpentine(flops, dbu):
 
 def keep_synchronizers(order, first_stage):
     """Put each synchronizer's first stage right before its second, so its output feeds nothing else."""
+    names = set(inst.getName() for inst in order)
     firsts = {inst.getName(): inst for inst in order if fnmatch.fnmatchcase(inst.getName(), first_stage)}
     partner = {}
     for name, inst in firsts.items():
         second = next_flop(inst)
-        if second is not None and second.getName() not in firsts:
+        if second is not None and second.getName() in names and second.getName() not in firsts:
             partner[second.getName()] = inst
     moved = set(inst.getName() for inst in partner.values())
     result = []
@@ -139,9 +140,17 @@ def split_domains(domains, chains):
     return share
 
 
-def partition(flops, parts):
-    """Equal groups of flops in vertical slices, west to east."""
-    ordered = sorted(flops, key=lambda inst: center(inst)[0])
+def partition(flops, parts, first_stage):
+    """Equal groups of flops in vertical slices, west to east, each first stage in its second stage's slice."""
+    where = {}
+    for inst in flops:
+        where[inst.getName()] = center(inst)[0]
+    for inst in flops:
+        if fnmatch.fnmatchcase(inst.getName(), first_stage):
+            second = next_flop(inst)
+            if second is not None and second.getName() in where:
+                where[inst.getName()] = center(second)[0]
+    ordered = sorted(flops, key=lambda inst: where[inst.getName()])
     size = len(ordered) / parts
     return [ordered[round(i * size):round((i + 1) * size)] for i in range(parts)]
 
@@ -175,7 +184,7 @@ def stitch(block, scan_in, scan_out, first_stage, dedicated):
         groups = pools
     else:
         for name in sorted(share, key=lambda n: -len(domains[n])):
-            for part in partition(domains[name], share[name]):
+            for part in partition(domains[name], share[name], first_stage):
                 groups.append([part])
 
     lockup_master = block.getDb().findMaster(os.environ["LOCKUP_CELL"])

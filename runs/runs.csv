@@ -6,9 +6,10 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 04,dpd_lane,3,place,46112,,46.9,16.37,0,,,,6.1,370,03_floorplan_check.rst
 05,dpd_lane,2,synth,36849,4017,,,,,,,19.1,30,01_first_synthesis.rst
 05,kauai_dpd,2,synth,5178,646,,,,,,,24.6,8,01_first_synthesis.rst
-06,kauai_dpd,2,place,,,,,,,,,,345,04_top_fence_and_pins.rst
-07,kauai_dpd,2,global place,,,,,,,,,,83,04_top_fence_and_pins.rst
+06,kauai_dpd,2,detailed place (failed),,,,,,,,,,345,04_top_fence_and_pins.rst
+07,kauai_dpd,2,global place (failed),,,,,,,,,,83,04_top_fence_and_pins.rst
 08,kauai_dpd,2,place,6325,,,3.80,0,,,,13.3,55,04_top_fence_and_pins.rst
-09,kauai_dpd,2,place,,,50.3,-105.56,-2184.98,,,,,,05_scan_port_buffers.rst
-10,dpd_lane,2,place,33347,,46.7,43.45,0,,,,10.5,220,05_scan_port_buffers.rst
-10,kauai_dpd,2,place,6467,,50.4,4.45,0,,,,13.0,80,05_scan_port_buffers.rst
+09,kauai_dpd,2,place,,,47.1,-16.04,-16.04,,,,,80,05_scan_port_buffers.rst
+10,kauai_dpd,2,place,,,50.3,-105.56,-2184.98,,,,,80,05_scan_port_buffers.rst
+11,dpd_lane,2,place,33347,4054,46.7,43.45,0,,,,10.5,225,05_scan_port_buffers.rst
+11,kauai_dpd,2,place,6467,,50.4,4.45,0,,,,13.0,84,05_scan_port_buffers.rst
