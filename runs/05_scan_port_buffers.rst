@@ -44,16 +44,4 @@ functional net fails it.
      - +4.45
      - 0
 
-Both levels are now placed at SS with scan flops, clock gates, 5% OCV and 30 ps of uncertainty, with ideal clocks
-and estimated parasitics. No path needs an RTL change at this stage. Hold, clock trees and routing were not run.
-
-.. image:: dpd_lane_place.png
-   :width: 30%
-
-.. image:: kauai_dpd_place.png
-   :width: 65%
-
-In the lane the FIFO (red) fills the north end under the host pins, the capture tap (blue) sits by the cap_window
-pins, the table flops (orange) gather in clusters between the slots, and the slot registers (purple) spread over
-the lower half with the code registers along the south edge. At the top the logic fills the band between the SRAM
-columns, and port buffers line the strips under and over the lanes.
+The run that followed is in the placement record.

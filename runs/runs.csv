@@ -13,3 +13,5 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 10,kauai_dpd,2,place,,,50.3,-105.56,-2184.98,,,,,80,05_scan_port_buffers.rst
 11,dpd_lane,2,place,33347,4054,46.7,43.45,0,,,,10.5,225,05_scan_port_buffers.rst
 11,kauai_dpd,2,place,6467,,50.4,4.45,0,,,,13.0,84,05_scan_port_buffers.rst
+12,dpd_lane,2,place,33392,,46.8,42.13,0,,,,10.5,219,06_final_placement.rst
+12,kauai_dpd,2,place,6467,,50.3,29.41,0,,,,13.0,83,06_final_placement.rst
