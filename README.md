@@ -8,11 +8,11 @@ rounded values down to the lanes. One lane partition (`dpd_lane`) is placed four
 
 ![kauai_dpd placed](runs/kauai_dpd_place.png)
 
-The placed top (run 10): the four lanes along the south edge under their DAC pins, the SRAM tower on the west.
+The placed top (run 12): the four lanes along the south edge under their DAC pins, the SRAM tower on the west.
 
 ## Targets and results
 
-Figures are from the runs named, at commit 600a571 unless stated. Placement figures use ideal clocks and
+Figures are from the runs named, at commit 2214374 unless stated. Placement figures use ideal clocks and
 estimated parasitics, and the SRAMs' typical-only timing views, so they are estimates until the routed sign-off.
 
 | target | specification | measured | run |
@@ -23,11 +23,11 @@ estimated parasitics, and the SRAMs' typical-only timing views, so they are esti
 | cells per lane | about 28,000 | 36,849 at SEGMENTS = 2 (51,120 at 3) | runs/01_first_synthesis.rst |
 | top's own cells | about 12,000 | 5,178 | runs/01_first_synthesis.rst |
 | whole block | about 124,000 | about 152,600 | runs/01_first_synthesis.rst |
-| lane utilization | 50% start | 48.9% floorplan, 46.7% placed | run 10, runs/05_scan_port_buffers.rst |
-| top utilization | 52% start | 53.3% floorplan, 50.4% placed | run 10 |
-| outline | 2:1, long side south | 326.16 x 163.08 um die, lanes 63.07 x 143.64 um | run 10 |
-| placed setup WNS at SS, 5% OCV, 30 ps | within 47 ps of met | lane +43.45 ps, top +4.45 ps | run 10 |
-| SLVT share | at most 28% | lane 10.5%, top 13.0% (placed) | run 10 |
+| lane utilization | 50% start | 49.4% floorplan, 46.8% placed | run 12, runs/06_final_placement.rst |
+| top utilization | 52% start | 53.3% of the logic band at floorplan, 50.3% placed | run 12 |
+| outline | 2:1, long side south | 326.16 x 163.08 um die, lanes 63.07 x 143.64 um, channels 8.2 um | run 12 |
+| placed setup WNS at SS, 5% OCV, 30 ps | within 47 ps of met | lane +42.13 ps, top +29.41 ps, TNS 0 | run 12 |
+| SLVT share | at most 28% | lane 10.5%, top 13.0% (placed) | run 12 |
 | coverage of lines and branches | 90% | 97.5% lines, 95.9% branches | `signoff run --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 90%, 85% | `make ci` |
 | hold, insertion delay, skew, IR drop, hold buffers | see the plan | not run yet | clock trees and routing are the next pass |
