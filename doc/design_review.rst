@@ -175,5 +175,7 @@ The revised plan was reviewed again in the same way.
      - ``align_offset`` and ``cap_phase`` per lane, and recalibration after any
        underflow or overflow of that lane, which FLAGS shows
      - ``align``: two lanes with different monitor delays get their own offsets
-       through their own ALIGN registers. ``flags``: underflow and overflow set the
-       lane's bits. No run checks the alignment change after an underflow.
+       through their own ALIGN registers. After underflows with core_clk stopped for
+       13 and 128 cycles, FLAGS shows them, and a new calibration of lane 2 pairs
+       every record exactly, in its own captures and in the next one. ``flags``:
+       underflow and overflow set the lane's bits.

@@ -804,6 +804,9 @@ A lane must be calibrated before its first batch, and again after:
 
 - any reset of core, obs or that lane
 - any underflow or overflow of that lane's FIFO (FLAGS)
+- any stop of core_clk or obs_clk, however short, because the sample counters of the two
+  domains then no longer run in step (a stop long enough to underflow the FIFO also shows
+  in FLAGS, a shorter one shows nowhere)
 
 A batch run with stale values adapts against the wrong symbols. An APB reset clears
 the ALIGN registers but not the alignment itself, so firmware may write back the
