@@ -12,7 +12,8 @@ The placed top (run 12): the four lanes along the south edge under their DAC pin
 
 ## Targets and results
 
-Figures are from the runs named, at commit 2214374 unless stated. Placement figures use ideal clocks and
+Figures are from the runs named. Synthesis and placement figures are at commit 2214374, bench, coverage and
+mutant figures at commit d625ec0. Placement figures use ideal clocks and
 estimated parasitics, and the SRAMs' typical-only timing views, so they are estimates until the routed sign-off.
 
 | target | specification | measured | run |
@@ -29,7 +30,7 @@ estimated parasitics, and the SRAMs' typical-only timing views, so they are esti
 | placed setup WNS at SS, 5% OCV, 30 ps | within 47 ps of met | lane +42.13 ps, top +29.41 ps, TNS 0 | run 12 |
 | SLVT share | at most 28% | lane 10.5%, top 13.0% (placed) | run 12 |
 | coverage of lines and branches | 90% | 97.5% lines, 95.9% branches | `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 90%, 85% | `make ci` |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93%), 18 of 20 (90%) | `make ci`, commit d625ec0 |
 | hold, insertion delay, skew, IR drop, hold buffers | see the plan | not run yet | clock trees and routing are the next pass |
 
 SEGMENTS is 2. The first synthesis at SEGMENTS = 3 gave 51,120 cells a lane and about 209,500 for the block,
