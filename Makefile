@@ -151,4 +151,5 @@ env-%:
 	  $(foreach var,THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB MACRO_NAMES DONT_USE TIE_HI TIE_LO \
 	  TAP_CELL SITE LOCKUP_CELL SET_RC TRACKS FLOP_LIB LIBS_SS LIBS_TT LIBS_FF,$(var)='$($(var))')"
 
+include flow/route.mk
 include flow/ci.mk

@@ -15,3 +15,7 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 11,kauai_dpd,2,place,6467,,50.4,4.45,0,,,,13.0,84,05_scan_port_buffers.rst
 12,dpd_lane,2,place,33392,,46.8,42.13,0,,,,10.5,219,06_final_placement.rst
 12,kauai_dpd,2,place,6467,,50.3,29.41,0,,,,13.0,83,06_final_placement.rst
+13,dpd_lane,2,clock tree,33996,4148,47.8,4.8,0,5.2,,,10.3,65,07_lane_clock_tree.rst
+13,dpd_lane,2,global route,33996,4148,47.8,-17.9,-57.1,3.5,0,,10.3,30,07_lane_clock_tree.rst
+14,dpd_lane,2,global route,34007,4149,47.8,6.6,0,5.1,0,,10.3,50,07_lane_clock_tree.rst
+14,dpd_lane,2,detailed route,34007,4149,47.8,95.3,0,-5.8,0,0,10.3,1779,07_lane_clock_tree.rst
