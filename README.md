@@ -31,7 +31,12 @@ estimated parasitics, and the SRAMs' typical-only timing views, so they are esti
 | SLVT share | at most 28% | lane 10.5%, top 13.0% (placed) | run 12 |
 | coverage of lines and branches | 90% | 97.5% lines, 95.9% branches | `signoff run --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93%), 18 of 20 (90%) | `make ci`, commit d625ec0 |
-| hold, insertion delay, skew, IR drop, hold buffers | see the plan | not run yet | clock trees and routing are the next pass |
+| lane clock insertion at SS, routed | at most 595 ps | core_clk 76-97 ps, lane_clk 139-185 ps | run 14, runs/07_lane_clock_tree.rst, hand extraction |
+| lane skew at SS, routed | core_clk 60 ps, lane_clk 80 ps | 21 ps, 46 ps | run 14, hand extraction |
+| lane routing | no violations | 0 after detailed routing, no global overflow | run 14 |
+| lane setup / hold at SS, routed | clean | +95.3 ps / -5.8 ps (TNS -12.7 ps), missed | run 14, hand extraction |
+| lane hold buffers | under 8% of cell area | 0.34% (14.3 um2) after global routing | run 14 |
+| top clock tree and routing, IR drop, flat timing | see the plan | not run yet | next pass |
 
 SEGMENTS is 2. The first synthesis at SEGMENTS = 3 gave 51,120 cells a lane and about 209,500 for the block,
 against about 152,600 at SEGMENTS = 2, so 2 comes nearest the specification's 124,000. The planned size was
@@ -41,11 +46,14 @@ corrected to the synthesized one, since nothing is padded or cut to reach a size
 
 Closed: the specification and review table (doc/), the bit-exact reference model (model/), the RTL of both levels
 (rtl/), the self-checking testbench (tb/) with its workload figure, the constraints of both levels in both modes
-(constraints/), and the flow of both levels through scan stitching and timing-repaired placement (flow/, Makefile).
+(constraints/), the flow of both levels through scan stitching and timing-repaired placement, and the lane's
+clock tree and routing stages (flow/, Makefile).
 
-Open: clock trees, routing, GDS, the hand-off views and the full sign-off runs at both levels. The design is not
-signed off. Hold, clock insertion and skew, hold-buffer area, IR drop, flat timing across the hierarchy, the scan
-shift simulation and the four-state simulation have not been run. Open sign-off items are listed in
+Open: the lane is through its clock tree and detailed routing (run 14) but misses hold by 5.8 ps on a hand
+extraction, and has no extraction, fill or GDS stage yet. The top has no clock tree or routing yet. No hand-off
+view but the lane's placed abstract exists, and no full sign-off run has been made at either level, so the
+design is not signed off. IR drop, flat timing across the hierarchy, the scan shift simulation and the four-state
+simulation have not been run. Open sign-off items are listed in
 signoff/pending.
 
 ## Tools
@@ -63,4 +71,4 @@ make ci
 This is what `.ci/run` calls. It runs the model's own check, the bench on the RTL with coverage and mutants, the
 lane through global placement with the floorplan and scan check and `signoff run --early`, and the top's early
 sign-off on its synthesized netlist with the lane's placed views. `make dpd_lane kauai_dpd` builds both levels
-through placement into build/.
+through placement into build/, and `make dpd_lane-route` takes the lane through routing.
