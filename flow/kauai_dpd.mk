@@ -36,9 +36,10 @@ kauai_dpd_PIN_DEPTH          := 0.192
 
 # POWER GRID
 # Each rail's M9 straps are 25 um apart, and every second one sits under a bump of that rail.
+# M7 has the pitch of M6, because the SRAM tower draws most of the top's current through it.
 kauai_dpd_PDN_M5_PITCH   := 5.4
 kauai_dpd_PDN_M6_PITCH   := 5.4
-kauai_dpd_PDN_M7_PITCH   := 10.8
+kauai_dpd_PDN_M7_PITCH   := 5.4
 kauai_dpd_PDN_M8_PITCH   := 12.5
 kauai_dpd_PDN_M9_PITCH   := 25.0
 kauai_dpd_PDN_M9_SPACING := 10.9

@@ -28,7 +28,7 @@ kauai_dpd_CTS_BUFFERS           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_AS
 # Hold is left to the routing stages. Repaired on the tree's estimates as well, it stacked
 # buffers on paths that global routing then made setup-critical (-1.28 ns at SS).
 kauai_dpd_CTS_HOLD_MARGIN       :=
-kauai_dpd_CTS_HOOKS             := flow/top_clocks.tcl
+kauai_dpd_CTS_HOOKS             := flow/top_cts_hooks.tcl
 kauai_dpd_CTS_GATE_CELL         := ICGx4_ASAP7_75t_L
 # Sink clustering gave the top's register tree 40 ps more spread, since its registers lie far
 # apart in the tower and the strips.

@@ -105,9 +105,42 @@ proc attach_sram_clocks {} {
   }
 }
 
+# PORT BUFFERS
+# The placer leaves an output's port buffer between its driver and its pin. The APB read data
+# pins sit at the east end of the south strip, up to 280 um from their registers, so some port
+# wires ran 230 um past their buffers and broke the slew limit, which repair leaves alone on a
+# port's own net. Buffers further than 50 um from their pin are moved beside it, so that the
+# long wire becomes the buffer's input net, which repair buffers.
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set driver ""
+    foreach term [[$port getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match output* [$driver getName]]} continue
+    set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$driver getLocation] cell_x cell_y
+    if {abs($cell_x - $x) + abs($cell_y - $y) <= 50 * $dbu} continue
+    set master [$driver getMaster]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $driver setLocation $x $y
+    incr moved
+  }
+  puts "port buffers moved beside their pins: $moved"
+}
+
 proc before_clock_tree {} {
   size_clock_gates
   detach_sram_clocks
+  place_port_buffers
 }
 
 proc after_clock_tree {} {
