@@ -57,8 +57,9 @@ kauai_dpd-xprop: $(GATESIM_CELLS)
 
 # SELF-TESTS
 # Each runs a check on a broken netlist copy and passes only when the check fails there for
-# that reason: a chain with one SI tied low, a chain that skips one flop, and an APB reset
-# synchronizer whose first stage has no D.
+# that reason: a chain with one SI tied low, a chain that skips one flop, a flop on chain 0
+# whose SE is tied low and so takes its unknown D pin, and an APB reset synchronizer whose
+# first stage has no D.
 GATESIM_SELFTEST := $(GATESIM)/selftest
 
 gatesim-selftest: $(GATESIM_CELLS)
@@ -71,6 +72,10 @@ gatesim-selftest: $(GATESIM_CELLS)
 	  --chain $(lane_chains) 'scan_in[2]' 300 --skip
 	! $(call scan_flush,dpd_lane,$(GATESIM_SELFTEST)/skipped.v,$(lane_chains),$(GATESIM_SELFTEST)/skipped,$(GATESIM_SELFTEST)/skipped.txt)
 	grep -Eq '^ +2 .* FAIL$$' $(GATESIM_SELFTEST)/skipped.txt
+	$(GATESIM_PYTHON) tb/gate/netlist_edit.py $(lane_netlist) $(GATESIM_SELFTEST)/se_low.v \
+	  --instance '*u_fifo.u_write_gray_sync.stage1?2?*' --pin SE --tie 0
+	! $(call scan_flush,dpd_lane,$(GATESIM_SELFTEST)/se_low.v,$(lane_chains),$(GATESIM_SELFTEST)/se_low,$(GATESIM_SELFTEST)/se_low.txt)
+	grep -Eq '^ +0 .* [1-9][0-9]* +[0-9]+/[0-9]+ +FAIL$$' $(GATESIM_SELFTEST)/se_low.txt
 	$(GATESIM_PYTHON) tb/gate/netlist_edit.py $(top_netlist) $(GATESIM_SELFTEST)/reset_open.v \
 	  --instance '*u_apb_rst_sync.stage1*' --pin D --tie open
 	$(call xprop,$(GATESIM_SELFTEST)/reset_open.v,$(GATESIM_SELFTEST)/reset_open,$(GATESIM_SELFTEST)/reset_open.txt)
