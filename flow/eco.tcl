@@ -1,5 +1,12 @@
+# A first round repairs the functional mode on the routed database. A second round, on the
+# first one's extraction, reads the shift-mode constraints and repairs only hold, where the
+# scan ports' budgets and scan_en meet registers that functional mode does not time.
 set ::clock_tree_built 1
-set input 5_route.odb
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set input [expr {$mode eq "func" ? "5_route" : "5_3_eco_func"}]
+set output [expr {$mode eq "func" ? "5_3_eco_func" : "5_3_eco"}]
+set stem [expr {$mode eq "func" ? "5_3_eco" : "5_3_eco_shift"}]
+set input $input.odb
 source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
 set reports $::env(OUT_DIR)/reports
@@ -7,13 +14,13 @@ set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(OUT_DIR)/5_route.spef
+  read_spef -corner $corner $::env(OUT_DIR)/[file rootname $input].spef
 }
-report_worst_slack -max -digits 1 > $reports/5_3_eco_before.txt
-report_tns -max -digits 1 >> $reports/5_3_eco_before.txt
-report_worst_slack -min -digits 1 >> $reports/5_3_eco_before.txt
-report_tns -min -digits 1 >> $reports/5_3_eco_before.txt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $reports/5_3_eco_before.txt
+report_worst_slack -max -digits 1 > $reports/${stem}_before.txt
+report_tns -max -digits 1 >> $reports/${stem}_before.txt
+report_worst_slack -min -digits 1 >> $reports/${stem}_before.txt
+report_tns -min -digits 1 >> $reports/${stem}_before.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $reports/${stem}_before.txt
 
 # REPAIR
 # Cells already placed are locked, so that legalization moves only the new and resized ones.
@@ -24,10 +31,12 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set movable [$inst getName] 1 }
 }
 global_route -start_incremental
-if {$::env(ECO_REPAIR_DESIGN)} {
-  repair_design -slew_margin 10 -cap_margin 10
+if {$mode eq "func"} {
+  if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach inst [$block getInsts] {
   if {[dict exists $movable [$inst getName]]} { $inst setPlacementStatus LOCKED }
@@ -68,9 +77,9 @@ puts "eco_rerouted_nets [dict size $rerouted]"
 # DETAILED ROUTE
 global_connect
 if {$changed > 0} {
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${stem}_drc.rpt -verbose 1
 }
-set report [open $reports/5_3_eco_changes.txt w]
+set report [open $reports/${stem}_changes.txt w]
 puts $report "changed_cells $changed\nrerouted_nets [dict size $rerouted]"
 close $report
-write_db $::env(OUT_DIR)/5_3_eco.odb
+write_db $::env(OUT_DIR)/$output.odb

@@ -76,11 +76,14 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 # Hold and setup are repaired once more on extracted wires, and only the nets of new, moved
 # or resized cells are routed again.
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$*,$^ $($*_SDC) flow/load_corners.tcl flow/extract.tcl flow/eco.tcl,$(eco_settings))
+	$(call stamp,$*,$^ $($*_SDC) constraints/$*_shift.sdc flow/load_corners.tcl flow/extract.tcl flow/eco.tcl,$(eco_settings))
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run,$*,5_3_extract,env INPUT=5_route.odb SPEF=5_route.spef RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
 	$(call run,$*,5_4_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_5_extract,env INPUT=5_3_eco_func.odb SPEF=5_3_eco_func.spef RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call run,$*,5_6_eco_shift,env ECO_MODE=shift SDC_FILE=constraints/$*_shift.sdc $(OPENROAD) flow/eco.tcl)
 
 # FILL, NETLIST AND PARASITICS
 $(BUILD)/%/stamps/final: $(BUILD)/%/5_3_eco.odb FORCE

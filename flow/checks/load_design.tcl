@@ -47,6 +47,44 @@ foreach block $::blocks {
 }
 read_level_parasitics
 
+# PORT BUDGET REFERENCE
+# The top's sign-off reads each lane as a block, so its port delays count from the mean
+# clock arrival at the top's own registers. In the flat netlist the lanes' registers are
+# left out of that mean too, since they would otherwise move the reference of every port
+# (by 140 ps for scan_clk in shift mode, where most registers are the lanes' lane_clk ones).
+proc outside_blocks {pin} {
+  set name [get_full_name $pin]
+  foreach block $::blocks {
+    if {[string first "[get_full_name $block]/" $name] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {[llength $blocks]} {
+  source /opt/signoff/sdc.tcl
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[::outside_blocks $pin]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+
+  # The SDC sources the same file again, which would restore the full mean.
+  rename ::source ::flat_check_source
+  proc ::source {file args} {
+    if {[file normalize $file] eq "/opt/signoff/sdc.tcl"} return
+    uplevel 1 [list ::flat_check_source $file {*}$args]
+  }
+}
+
 # CONSTRAINTS
 # The SDC is read as at sign-off, with the tree built, so that port delays count from the
 # registers' mean clock arrival.
