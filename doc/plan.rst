@@ -318,6 +318,14 @@ Scan and clock gating
   ``lms_engine`` have a gate, which is also open during reset.
 - The lane's Liberty views leave ``scan_en`` free, so one set serves both modes at
   the top.
+- In ``shift`` every register loads its ``SI`` pin, so the ``D`` pins of the
+  synchronizers' first stages and of the FIFO words' readers carry nothing. Their
+  hold checks are left out there as in ``func``, and the scan flush holds every
+  ``D`` pin unknown to show that no chain depends on one. Paths from ports keep both
+  checks, since the port budgets bind them.
+- Hold in ``shift`` is repaired by a second ECO round that reads the shift SDC on
+  the first round's extraction. It reaches the lane's port-fed crossings and the
+  ``scan_en`` pins, which ``func`` never times.
 
 Alignment
 =========
@@ -421,6 +429,11 @@ Routing and power
 - The top's IR analysis draws each lane's current at that lane's M6 supply pins.
   Every macro is given a power. The lane's comes from its own workload run, and the
   SRAMs take 2.0 mW per 64x64, 2.5 mW for the 128x64 and 1.5 mW for the 256x32.
+  Note that sign-off adds these figures to the SRAM Liberty's own power (5.84 mW
+  for a 64x64 at the workload), so it draws 7.84 mW from each master-table SRAM.
+- Each rail's bumps sit on every other M9 strap of that rail, 50 um apart, with the
+  rows centred on the die. M7 has the pitch of M6 (5.4 um), because the SRAM tower
+  draws most of the top's current through few M7 straps.
 
 Clock trees
 ===========
