@@ -5,11 +5,15 @@
 
 OWN_CHECKS := checks gatesim checks-selftest gatesim-selftest
 
+# After a change that moves the main figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# which is then committed.
+SIGNOFF_FLAGS :=
+
 signoff-dpd_lane: $(BUILD)/dpd_lane/6_final.gds $(BUILD)/dpd_lane/dpd_lane.lef
-	signoff run signoff/dpd_lane.toml
+	signoff run signoff/dpd_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-kauai_dpd: views power-sources
-	signoff run signoff/kauai_dpd.toml
+	signoff run signoff/kauai_dpd.toml $(SIGNOFF_FLAGS)
 
 # The top's bump positions are committed beside its configuration, and must match the grid.
 power-sources: $(BUILD)/kauai_dpd/2_floorplan.odb
