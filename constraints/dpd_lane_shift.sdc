@@ -20,11 +20,18 @@ set scan_edge [at_mean_arrival scan_clk]
 # top's pins with the top's port buffers, or the top's own half where a port meets top logic.
 # lane_rst_n is held still during a shift, so it is timed like the other pins.
 set data_inputs [get_ports {scan_in* sym_in* sym_valid cap_slot* core_rst_n lane_rst_n tload_req tload_addr* tload_data*}]
-set data_outputs [get_ports {scan_out* dac_code* cap_window* cap_valid tload_ack status_*}]
+set data_outputs [get_ports {scan_out* cap_window* cap_valid tload_ack status_*}]
 set_input_delay {*}$scan_edge -max 5000 $data_inputs
 set_input_delay {*}$scan_edge -min 0 $data_inputs
 set_output_delay {*}$scan_edge -max 5000 $data_outputs
 set_output_delay {*}$scan_edge -min 0 $data_outputs
+
+# At the top the DAC pins are timed against the top's own registers, which the shift clock
+# reaches later than the lanes' lane_clk registers, and the codes missed hold there by 8 ps
+# at FF, where the lane alone had 48 ps to spare. The lane holds them 60 ps longer, so that
+# their hold buffers stay in the lane.
+set_output_delay {*}$scan_edge -max 5000 [get_ports dac_code*]
+set_output_delay {*}$scan_edge -min -60 [get_ports dac_code*]
 
 # SCAN_CLK: SCAN ENABLE
 # scan_en is high for the whole of a shift, but it is timed as a tester pin and not held

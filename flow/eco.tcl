@@ -1,6 +1,7 @@
 # A first round repairs the functional mode on the routed database. A second round, on the
 # first one's extraction, reads the shift-mode constraints and repairs only hold, where the
-# scan ports' budgets and scan_en meet registers that functional mode does not time.
+# scan ports' budgets and scan_en meet registers that functional mode does not time, and
+# slew again on the extracted wires.
 set ::clock_tree_built 1
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set input [expr {$mode eq "func" ? "5_route" : "5_3_eco_func"}]
@@ -31,10 +32,10 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set movable [$inst getName] 1 }
 }
 global_route -start_incremental
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 if {$mode eq "func"} {
-  if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design -slew_margin 10 -cap_margin 10
-  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
