@@ -1,12 +1,13 @@
-# A first round repairs the functional mode on the routed database. A second round, on the
-# first one's extraction, reads the shift-mode constraints and repairs only hold, where the
-# scan ports' budgets and scan_en meet registers that functional mode does not time, and
-# slew again on the extracted wires.
+# A first round reads the shift-mode constraints and repairs only hold, where the scan ports'
+# budgets and scan_en meet registers that functional mode does not time, and slew on the
+# extracted wires. A second round, on the first one's extraction, repairs the functional mode.
+# It keeps the first round's buffers, so that setup is won back by sizing rather than by
+# undoing shift-mode hold.
 set ::clock_tree_built 1
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-set input [expr {$mode eq "func" ? "5_route" : "5_3_eco_func"}]
-set output [expr {$mode eq "func" ? "5_3_eco_func" : "5_3_eco"}]
-set stem [expr {$mode eq "func" ? "5_3_eco" : "5_3_eco_shift"}]
+set mode $::env(ECO_MODE)
+set input [expr {$mode eq "shift" ? "5_route" : "5_3_eco_shift"}]
+set output [expr {$mode eq "shift" ? "5_3_eco_shift" : "5_3_eco"}]
+set stem $output
 set input $input.odb
 source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
@@ -36,7 +37,7 @@ if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach inst [$block getInsts] {

@@ -80,10 +80,10 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run,$*,5_3_extract,env INPUT=5_route.odb SPEF=5_route.spef RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
-	$(call run,$*,5_4_eco,$(OPENROAD) flow/eco.tcl)
-	$(call run,$*,5_5_extract,env INPUT=5_3_eco_func.odb SPEF=5_3_eco_func.spef RCX_RULES=$(RCX_RULES) \
+	$(call run,$*,5_4_eco_shift,env ECO_MODE=shift SDC_FILE=constraints/$*_shift.sdc $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_5_extract,env INPUT=5_3_eco_shift.odb SPEF=5_3_eco_shift.spef RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/extract.tcl)
-	$(call run,$*,5_6_eco_shift,env ECO_MODE=shift SDC_FILE=constraints/$*_shift.sdc $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_6_eco,env ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 
 # FILL, NETLIST AND PARASITICS
 $(BUILD)/%/stamps/final: $(BUILD)/%/5_3_eco.odb FORCE
