@@ -39,7 +39,20 @@ if {$::env(ECO_REPAIR_DESIGN)} {
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
+
+# In shift mode the input ports' own nets are left alone, so that hold buffers go on the
+# branches that need them. On the core reset's port net they had slowed every functional load.
+set port_nets {}
+foreach port [all_inputs] {
+  lappend port_nets {*}[get_nets -quiet [get_full_name $port]]
+}
+if {$mode eq "shift"} {
+  set_dont_touch $port_nets
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$mode eq "shift"} {
+  unset_dont_touch $port_nets
+}
 foreach inst [$block getInsts] {
   if {[dict exists $movable [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
