@@ -88,8 +88,8 @@ First review
      - shared master address, data and mask nets, tied unused bits, SRAM clock pins on
        the register tree (the planned 40 ps early tap was dropped, because the mask path
        has no setup margin to give), hold repaired on routes only
-     - ``make kauai_dpd-cell-checks``: hold buffers 3.01% of the top's cell area
-       (28.4 um2) after routing
+     - ``make kauai_dpd-cell-checks``: hold buffers 2.11% of the top's cell area
+       (19.8 um2) after routing in run 11
    * - R9
      - Windows of 80 ps in each level do not nest inside 100 ps across levels. A lane
        view timed with the port's driving cell adds about 25 ps, which gives 105 ps.
@@ -163,8 +163,9 @@ The revised plan was reviewed again in the same way.
      - serious
      - each lane's current is drawn at the lane's M6 supply pins, and every macro is
        given a power, the lane's from its own workload run
-     - sign-off ir at the top with each lane's power from its own run: VSS drops
-       3.86% against 2%, missed and listed in signoff/pending
+     - sign-off ir at the top with each lane's power from its own run: VDD drops
+       3.82% and VSS 3.22% against 2% in run 11, missed and listed in
+       signoff/pending, where sign-off draws 7.84 mW from each master-table SRAM
    * - 4
      - Port delays without a clock reference. Written against the bare clock, the DAC
        output budget counts the whole lane_clk tree into the path, and the host

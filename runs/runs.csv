@@ -22,3 +22,5 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 15,kauai_dpd,2,global route (scratch build),,,,-76.4,-886.6,5.2,0,,,,09_top_clock_tree.rst
 16,dpd_lane,2,detailed route and ECO,34013,4104,47.8,18.5,0,5.1,0,0,10.3,2068,08_lane_to_gds.rst
 17,kauai_dpd,2,detailed route and ECO,7076,942,49.9,0.2,0,5.4,0,0,12.1,1429,10_first_signoff.rst
+18,dpd_lane,2,detailed route and two ECO rounds,34476,4137,48.2,18.2,0,0.1,0,0,10.2,,11_shift_mode_and_power_grid.rst
+19,kauai_dpd,2,detailed route and two ECO rounds,6977,937,49.9,-5.4,-58.9,-15.4,0,0,12.2,,11_shift_mode_and_power_grid.rst
