@@ -3,14 +3,15 @@ Shift-mode hold, the top's supply grid and a clean rebuild
 
 Both levels were rebuilt by `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of the repository, with
 build/ starting empty. The clone was brought forward five times while the run went on, each time to a commit
-that changed the flow below the stage then running (the last one at commit 34c4043, before the lane's ECO), and
-make was started again; stages whose inputs had not changed were kept by their content stamps. The lane's and
-the top's sign-off runs were repeated with `--record` after the pending list was brought up to date (commits
-f643f2d and de28787), and runs/signoff.csv holds their figures. The last make run took 82 minutes from the lane's ECO. It ended
-with an error, as it must while misses stand: the lane's and the top's first sign-off runs failed on pending
-rows that were then brought up to date (and on the lane bench's bound checker, below), and flat timing failed
-on the misses listed here. Every self-test failed on its broken input, as it must. The changes since run 10 are in the shift-mode
-constraints, the ECO, the top's grid and bumps, the top's port buffers and the bench.
+that changed the flow below the stage then running (the last one at commit 34c4043, before the lane's ECO),
+and make was started again; stages whose inputs had not changed were kept by their content stamps. The lane's
+and the top's sign-off runs were repeated with `--record` after the pending list was brought up to date
+(commits f643f2d and de28787), and runs/signoff.csv holds their figures. The last make run took 82 minutes
+from the lane's ECO. It ended with an error, as it must while misses stand: the lane's and the top's first
+sign-off runs failed on pending rows that were then brought up to date (and on the lane bench's bound checker,
+below), and flat timing failed on the misses listed here. Every self-test failed on its broken input, as it
+must. The changes since run 10 are in the shift-mode constraints, the ECO, the top's grid and bumps, the top's
+port buffers and the bench.
 
 .. image:: 11_kauai_dpd_final.png
 
@@ -33,13 +34,13 @@ wrong, and each got its own fix.
   back by sizing. The first round leaves the input ports' own nets alone, since buffers on the core reset's
   port net had cost the FIFO write pointer 67 ps of functional setup (-10.7 ps) in a trial build.
 - At the top the DAC pins are timed against the top's registers, which the shift clock reaches later than the
-  lanes' lane_clk registers. Repaired at the top, that took 842 hold buffers and the top's hold-buffer share to
+  lanes' lane_clk registers. Repaired at the top in a trial build, that took 842 hold buffers and the top's hold-buffer share to
   8.78%, over its 8%. The lane's shift SDC now holds its DAC pins 60 ps past its own mean clock arrival, so the
   buffers sit in the lane, where they cost under 1% of its area.
 
 Flat timing now counts port budgets from the mean clock arrival at the top's own registers, as the top's views
-do. Before, the lanes' lane_clk registers dominated the mean in the flat netlist and moved the reference of
-every top port by about 140 ps.
+do. Before, the lanes' registers, most of them on lane_clk, made up most of the mean in the flat netlist, so in
+shift mode every top port counted from a lane_clk register (181 ps at SS) instead of from the top's own.
 
 The top's grid and port buffers
 -------------------------------
@@ -49,8 +50,8 @@ the tower. bumps.py now centres the bump rows on the die (VDD at 19, 69 and 119 
 and keeps every feed point on its strap, and M7 has the pitch of M6 (5.4 um), since the tower draws most of
 the top's current through few M7 straps. DRC stayed clean.
 
-The drop is still over the top's 2%: VDD 3.82% and VSS 3.22% at the master-table SRAMs (run 10: VSS 3.86%, VDD not computed). Sign-off adds the
-locked macro power (2.0, 2.5 and 1.5 mW, which are the specification's figures for IR analysis) to the SRAM
+The drop is still over the top's 2%: VDD 3.82% and VSS 3.22% at the master-table SRAMs (run 10: VSS 3.86%,
+VDD not computed). Sign-off adds the locked macro power (2.0, 2.5 and 1.5 mW, which are the specification's figures for IR analysis) to the SRAM
 Liberty's own power (5.84, 4.41 and 2.98 mW at the workload), so it draws 7.84 mW from each master-table SRAM
 and 43 mW of the top's 74 mW in the tower. The locked figure misstates the specification, which says to take
 2.0, 2.5 and 1.5 mW, and the row stays in signoff/pending with that reason.

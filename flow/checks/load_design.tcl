@@ -50,8 +50,8 @@ read_level_parasitics
 # PORT BUDGET REFERENCE
 # The top's sign-off reads each lane as a block, so its port delays count from the mean
 # clock arrival at the top's own registers. In the flat netlist the lanes' registers are
-# left out of that mean too, since they would otherwise move the reference of every port
-# (by 140 ps for scan_clk in shift mode, where most registers are the lanes' lane_clk ones).
+# left out of that mean too. Otherwise, in shift mode, every port would count from one of the
+# lanes' lane_clk registers, which make up most of the flat netlist.
 proc outside_blocks {pin} {
   set name [get_full_name $pin]
   foreach block $::blocks {
