@@ -14,45 +14,43 @@ proc size_clock_gates {} {
   }
 }
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
-# registers. Their clock pins are taken off the net before the tree is built and hung on the
-# register tree after it.
+# SRAM CLOCK GATES
+# Every SRAM clock pin has a clock gate of its own. The tree builder would put the SRAMs on a
+# macro tree clocked well before the registers, so each gate's clock pin is taken off the net
+# before the tree is built, and hung on the register tree after it.
 proc detach_sram_clocks {} {
-  global sram_clock_pins
+  global sram_gates
   set block [ord::get_db_block]
-  set sram_clock_pins {}
+  set sram_gates {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::env(MACRO_NAMES)} continue
     foreach term [$inst getITerms] {
       if {[[$term getMTerm] getName] ni $::env(SRAM_CLOCK_PINS)} continue
-      lappend sram_clock_pins [list $term [[$term getNet] getName]]
-      $term disconnect
+      set gate [[[$term getNet] getFirstOutput] getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "SRAM clock pin [$inst getName]/[[$term getMTerm] getName] is not driven by a clock gate"
+      }
+      set clock_term [$gate findITerm CLK]
+      lappend sram_gates [list $gate $term [[$clock_term getNet] getName]]
+      $clock_term disconnect
     }
   }
 }
 
-# Each SRAM gets a clock buffer of its own beside its pins, driven from the net that feeds the
-# register leaf buffer nearest to it, so that the SRAM is clocked with the registers around it.
-# Its clock pins take 25 fF each, which would slow a shared leaf net by 100 ps. Leaf nets are
-# named clknet_leaf_N_ROOT or clknet_L_N__leaf_ROOT, and where the tree builder split a clock
-# between macros and registers, the register tree's root is ROOT_regs.
+# Each gate takes the place of a clock buffer beside its SRAM's pin, driven from the net that
+# feeds the register leaf buffer nearest to it, so that the SRAM is clocked with the registers
+# around it and the gate's delay stands in for the leaf buffer's. Leaf nets are named
+# clknet_leaf_N_ROOT or clknet_L_N__leaf_ROOT, and where the tree builder split a clock between
+# macros and registers, the register tree's root is ROOT_regs.
 proc attach_sram_clocks {} {
-  global sram_clock_pins
+  global sram_gates
   set block [ord::get_db_block]
   set names [lmap net [$block getNets] {$net getName}]
-  set buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-  set groups {}
-  foreach entry $sram_clock_pins {
-    lassign $entry term root
-    dict lappend groups [list [[$term getInst] getName] $root] $term
-  }
-  set count 0
-  dict for {key terms} $groups {
-    lassign $key name root
-    set sram [$block findInst $name]
+  foreach entry $sram_gates {
+    lassign $entry gate term root
+    set sram [$term getInst]
     set box [$sram getBBox]
-    set pin_box [[lindex $terms 0] getBBox]
+    set pin_box [$term getBBox]
     set x [expr {[$pin_box xMin] == [$box xMin] ? [$box xMin] - 3000 : [$box xMax] + 3000}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
@@ -85,23 +83,11 @@ proc attach_sram_clocks {} {
       }
     }
 
-    incr count
-    set inst [odb::dbInst_create $block $buffer "sram_clkbuf_$count"]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clk_$count"]
-    $net setSigType CLOCK
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect [$block findNet $source]
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      }
-    }
-    foreach term $terms {
-      $term connect $net
-    }
-    puts "sram clock $name ([llength $terms] pins) on sram_clkbuf_$count from $source"
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [$block findNet $source]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    puts "sram clock [$sram getName]/[[$term getMTerm] getName] on gate [$gate getName] from $source"
   }
 }
 

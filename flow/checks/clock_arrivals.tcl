@@ -107,12 +107,47 @@ dict for {name kind} $registers {
     set tree [reaches_register $net 8]
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {!$tree && [llength $drivers] == 1 && ![get_property $drivers is_hierarchical]} {
-      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+      set inputs {}
+      foreach input [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"] {
+        if {[llength [get_property $input clocks]]} { lappend inputs $input }
+      }
       if {[llength $inputs] == 1} {
         set tree [reaches_register [get_nets -of_objects $inputs] 1]
       }
     }
     puts $output "macro_tree $name [expr {$tree ? "register" : "own"}]"
+
+    # Launching registers of the pins that this clock pin samples
+    set sram [get_cells -of_objects $pin]
+    set port [get_property $pin lib_pin_name]
+    set patterns [dict get {rclk {raddr_in* ren_in} wclk {waddr_in* wdata_in* wmask_in* wen_in} clk *} $port]
+    set data_pins {}
+    foreach pattern $patterns {
+      foreach data_pin [get_pins -quiet -of_objects $sram -filter "direction == input"] {
+        if {[string match $pattern [get_property $data_pin lib_pin_name]] && $data_pin ne $pin} {
+          lappend data_pins $data_pin
+        }
+      }
+    }
+    set launch {}
+    set starts {}
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+      if {[get_full_name [get_cells -quiet -of_objects $start]] eq [get_full_name $sram]} continue
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $start] -filter "direction == input"] {
+        if {[dict exists $::registers [get_full_name $clock_pin]]} { dict set starts [get_full_name $clock_pin] $clock_pin }
+      }
+    }
+    dict for {start_name start} $starts {
+      foreach {clock arrival} [rising_arrivals $start] {
+        lappend launch $arrival
+      }
+    }
+    if {[llength $launch]} {
+      puts $output [format "macro_launch %s %d %.2f %.2f" $name [llength $launch] \
+        [tcl::mathfunc::min {*}$launch] [tcl::mathfunc::max {*}$launch]]
+    } else {
+      puts $output "macro_launch $name 0"
+    }
   }
 }
 puts $output "complete"

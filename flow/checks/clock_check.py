@@ -19,7 +19,7 @@ def limit_for(clock, table):
 
 def read_arrivals(path):
     """Ports, sinks, unclocked pins and SRAM tree membership from one corner's arrival file."""
-    ports, sinks, unclocked, trees = {}, [], [], {}
+    ports, sinks, unclocked, trees, launches = {}, [], [], {}, {}
     corner = None
     complete = False
     with open(path) as file:
@@ -37,11 +37,13 @@ def read_arrivals(path):
                 unclocked.append(words[2])
             elif words[0] == "macro_tree":
                 trees[words[1]] = words[2]
+            elif words[0] == "macro_launch":
+                launches[words[1]] = (int(words[2]), float(words[3]), float(words[4])) if int(words[2]) else (0, 0.0, 0.0)
             elif words[0] == "complete":
                 complete = True
     if not complete or corner is None:
         raise ValueError(f"{path} is incomplete")
-    return corner, ports, sinks, unclocked, trees
+    return corner, ports, sinks, unclocked, trees, launches
 
 
 def main():
@@ -67,15 +69,26 @@ def main():
     rows = []
     extremes = []
     trees_seen = {}
+    sram_rows = []
     for path in args.arrivals:
         try:
-            corner, ports, sinks, unclocked, trees = read_arrivals(path)
+            corner, ports, sinks, unclocked, trees, launches = read_arrivals(path)
         except (OSError, ValueError, IndexError) as error:
             misses.append(f"arrivals not read: {error}")
             continue
         trees_seen.update(trees)
         if unclocked:
             misses.append(f"{corner}: {len(unclocked)} clock pins reached by no clock, such as {unclocked[0]}")
+
+        # SRAM clock pins against the registers that launch into them
+        for clock, kind, group, pin, arrival in sinks:
+            if kind != "macro" or clock not in ports or args.hierarchy_only:
+                continue
+            if pin not in launches or launches[pin][0] == 0:
+                misses.append(f"{corner}: no launching register found for {pin}")
+                continue
+            count, first, last = launches[pin]
+            sram_rows.append((corner, pin, arrival - ports[clock], count, first - ports[clock], last - ports[clock]))
 
         groups = defaultdict(list)
         for clock in sorted({sink[0] for sink in sinks} - set(ports)):
@@ -146,6 +159,11 @@ def main():
             report.write("\nSRAM clock pins\n")
             for pin, tree in sorted(trees_seen.items()):
                 report.write(f"{pin} on {'the register tree' if tree == 'register' else 'a tree of its own'}\n")
+        if sram_rows:
+            report.write("\nSRAM clock pins against their launching registers (ps from the clock port)\n")
+            report.write(f"{'corner':6} {'pin':52} {'SRAM':>7} {'regs':>5} {'first':>7} {'last':>7} {'SRAM-last':>9}\n")
+            for corner, pin, arrival, count, first, last in sram_rows:
+                report.write(f"{corner:6} {pin:52} {arrival:7.1f} {count:5d} {first:7.1f} {last:7.1f} {arrival - last:9.1f}\n")
         report.write("\nEarliest and latest sinks\n")
         for corner, clock, group, first, last in extremes:
             report.write(f"{corner} {clock} {group}: {first} .. {last}\n")

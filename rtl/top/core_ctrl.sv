@@ -76,7 +76,7 @@ module core_ctrl
   input  logic [5:0]       engine_read_addr,
   input  logic             engine_write,
   input  logic [5:0]       engine_write_addr,
-  input  logic [1:0]       engine_write_seg,
+  input  logic [1:0]       engine_write_seg_next,
   input  logic [19:0]      engine_write_data,
   input  logic             push_read,
   input  logic [5:0]       push_read_addr,
@@ -87,7 +87,13 @@ module core_ctrl
   output logic [3:0]       table_write_enable,
   output logic [5:0]       table_write_addr,
   output logic [19:0]      table_write_data,
-  output logic [2:0]       table_write_fields
+  output logic [2:0]       table_write_fields,
+
+  // SRAM CLOCK GATE WINDOWS
+  output logic             cap_ram_open,
+  output logic             obs_read_open,
+  output logic [3:0]       table_read_open,
+  output logic [3:0]       table_write_open
 );
 
   localparam logic [2:0] OP_CAPTURE = 3'd1;
@@ -150,12 +156,20 @@ module core_ctrl
 
   // COMMANDS
   cmd_state_t cmd_state;
+  logic       command_active;
+  logic       command_start;
+  logic       command_end;
   logic       cmd_armed;
   logic [2:0] op;
   logic       unit_running;
   logic       command_done;
   logic       capture_error;
 
+  // The SRAM ports select on core_busy, which is high exactly while a command is
+  // active. A decode of cmd_state there put the state flops ahead of every port mux.
+  assign command_active = core_busy;
+  assign command_start = cmd_state == CMD_IDLE && core_ready && cmd_armed && cmd_req_sync;
+  assign command_end = cmd_state == CMD_ACK && !cmd_req_sync;
   assign unit_running = capture_running || batch_running || push_running;
   assign command_done = cmd_state == CMD_RUN && !unit_running;
   assign capture_error = command_done && op == OP_CAPTURE && capture_failed;
@@ -181,7 +195,7 @@ module core_ctrl
       end
       case (cmd_state)
         CMD_IDLE: begin
-          if (core_ready && cmd_armed && cmd_req_sync) begin
+          if (command_start) begin
             op <= cmd_op;
             lane <= cmd_lane;
             step <= cmd_step;
@@ -205,7 +219,7 @@ module core_ctrl
           end
         end
         CMD_ACK: begin
-          if (!cmd_req_sync) begin
+          if (command_end) begin
             cmd_ack <= 1'b0;
             cmd_error <= 1'b0;
             core_busy <= 1'b0;
@@ -342,12 +356,10 @@ module core_ctrl
   end
 
   // SRAM PORT OWNERS
-  logic command_active;
   logic access_capture;
   logic access_obs;
   logic access_master;
 
-  assign command_active = cmd_state != CMD_IDLE;
   assign access_capture = port_enable && area == AREA_CAPTURE;
   assign access_obs = port_enable && area == AREA_OBS;
   assign access_master = port_enable && area == AREA_MASTER;
@@ -376,10 +388,19 @@ module core_ctrl
   assign obs_ram_addr = command_active ? sample_addr : access_addr[7:1];
 
   // master tables
+  // The lane in use is registered with the command and access state that select it, so
+  // that the table read mux and the write enables start from one flop.
   logic [1:0] table_lane;
   logic [3:0] lane_select;
 
-  assign table_lane = command_active ? lane : access_lane;
+  always_ff @(posedge clk) begin
+    if (rst_n && command_start) begin
+      table_lane <= cmd_lane;
+    end else if (!rst_n || !command_active || command_end) begin
+      table_lane <= access_accept ? acc_addr[7:6] : access_lane;
+    end
+  end
+
   assign lane_select = 4'b0001 << table_lane;
   assign table_data = table_read_data[table_lane];
 
@@ -401,18 +422,56 @@ module core_ctrl
       table_write_enable = 4'b1111;
       table_write_addr = clear_index;
       table_write_data = '0;
-      table_write_fields = 3'b111;
     end else if (command_active) begin
       table_write_enable = engine_write ? lane_select : 4'b0000;
       table_write_addr = engine_write_addr;
       table_write_data = engine_write_data;
-      table_write_fields = 3'b001 << engine_write_seg;
     end else begin
       table_write_enable = access_master && access_write ? lane_select : 4'b0000;
       table_write_addr = access_addr[5:0];
       table_write_data = access_wdata[19:0];
-      table_write_fields = 3'b001 << access_seg;
     end
+  end
+
+  // write field mask
+  // Each field bit fans out to 80 mask pins over the four tables, so the mask is decoded a
+  // cycle ahead, from the next clear, command and access state, into a register of its own.
+  logic       clearing_next;
+  logic       busy_next;
+  logic [1:0] access_seg_next;
+
+  assign clearing_next = !rst_n || clearing && clear_index != 6'd63;
+  assign busy_next = rst_n && (core_busy ? !command_end : command_start);
+  assign access_seg_next = access_accept ? acc_seg : access_seg;
+
+  always_ff @(posedge clk) begin
+    if (clearing_next) begin
+      table_write_fields <= 3'b111;
+    end else if (busy_next) begin
+      table_write_fields <= 3'b001 << engine_write_seg_next;
+    end else begin
+      table_write_fields <= 3'b001 << access_seg_next;
+    end
+  end
+
+  // SRAM CLOCK GATES
+  // A window opens a gate from the cycle before an SRAM's first access to the cycle after
+  // its last one, for a whole command, the master clear or one indirect access. The SRAMs'
+  // own enables still pick the access cycles.
+  logic access_window;
+
+  assign access_window = acc_state == ACC_START || acc_state == ACC_ISSUE;
+  assign cap_ram_open = command_active && (op == OP_CAPTURE || op == OP_BATCH) || access_window && area == AREA_CAPTURE;
+  assign obs_read_open = command_active && op == OP_BATCH || access_window && area == AREA_OBS && !access_write;
+
+  for (genvar index = 0; index < 4; index++) begin : g_table_open
+    logic command_lane;
+    logic access_table;
+
+    assign command_lane = command_active && lane == 2'(index);
+    assign access_table = access_window && area == AREA_MASTER && access_lane == 2'(index);
+    assign table_read_open[index] = command_lane && (op == OP_BATCH || op == OP_PUSH) || access_table && !access_write;
+    assign table_write_open[index] = clearing || command_lane && op == OP_BATCH || access_table && access_write;
   end
 
 endmodule

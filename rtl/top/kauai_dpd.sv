@@ -287,7 +287,7 @@ module kauai_dpd
   logic [5:0]       engine_read_addr;
   logic             engine_write;
   logic [5:0]       engine_write_addr;
-  logic [1:0]       engine_write_seg;
+  logic [1:0]       engine_write_seg_next;
   logic [19:0]      engine_write_data;
   logic             push_read;
   logic [5:0]       push_read_addr;
@@ -299,6 +299,10 @@ module kauai_dpd
   logic [5:0]       table_write_addr;
   logic [19:0]      table_write_data;
   logic [2:0]       table_write_fields;
+  logic             cap_ram_open;
+  logic             obs_read_open;
+  logic [3:0]       table_read_open;
+  logic [3:0]       table_write_open;
 
   core_ctrl u_core_ctrl (
     .clk                (core_clk),
@@ -359,7 +363,7 @@ module kauai_dpd
     .engine_read_addr   (engine_read_addr),
     .engine_write       (engine_write),
     .engine_write_addr  (engine_write_addr),
-    .engine_write_seg   (engine_write_seg),
+    .engine_write_seg_next (engine_write_seg_next),
     .engine_write_data  (engine_write_data),
     .push_read          (push_read),
     .push_read_addr     (push_read_addr),
@@ -370,7 +374,11 @@ module kauai_dpd
     .table_write_enable (table_write_enable),
     .table_write_addr   (table_write_addr),
     .table_write_data   (table_write_data),
-    .table_write_fields (table_write_fields)
+    .table_write_fields (table_write_fields),
+    .cap_ram_open       (cap_ram_open),
+    .obs_read_open      (obs_read_open),
+    .table_read_open    (table_read_open),
+    .table_write_open   (table_write_open)
   );
 
   // CAPTURE
@@ -401,6 +409,7 @@ module kauai_dpd
   );
 
   logic        obs_write;
+  logic        obs_write_open;
   logic [6:0]  obs_write_addr;
   logic [1:0]  obs_write_slot;
   logic [15:0] obs_write_data;
@@ -417,6 +426,7 @@ module kauai_dpd
     .aligned      (obs_aligned),
     .done         (obs_done),
     .ram_write    (obs_write),
+    .ram_open     (obs_write_open),
     .ram_addr     (obs_write_addr),
     .ram_slot     (obs_write_slot),
     .ram_data     (obs_write_data)
@@ -442,7 +452,7 @@ module kauai_dpd
     .table_read_data  (table_data),
     .table_write      (engine_write),
     .table_write_addr (engine_write_addr),
-    .table_write_seg  (engine_write_seg),
+    .table_write_seg_next (engine_write_seg_next),
     .table_write_data (engine_write_data)
   );
 
@@ -468,6 +478,9 @@ module kauai_dpd
   // SRAMS
   capture_ram u_capture_ram (
     .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
+    .open       (cap_ram_open),
     .enable     (cap_ram_enable),
     .write      (cap_ram_write),
     .addr       (cap_ram_addr),
@@ -476,12 +489,17 @@ module kauai_dpd
   );
 
   obs_ram u_obs_ram (
+    .scan_en      (scan_en),
     .write_clk    (obs_clk),
+    .write_rst_n  (obs_rst_sync_n),
+    .write_open   (obs_write_open),
     .write_enable (obs_write),
     .write_addr   (obs_write_addr),
     .write_slot   (obs_write_slot),
     .write_data   (obs_write_data),
     .read_clk     (core_clk),
+    .read_rst_n   (core_rst_sync_n),
+    .read_open    (obs_read_open),
     .read_enable  (obs_ram_read),
     .read_addr    (obs_ram_addr),
     .read_data    (obs_ram_rdata)
@@ -489,6 +507,10 @@ module kauai_dpd
 
   master_table_ram u_master_table_ram (
     .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .read_open    (table_read_open),
+    .write_open   (table_write_open),
     .read_enable  (table_read_enable),
     .read_addr    (table_read_addr),
     .read_data    (table_read_data),

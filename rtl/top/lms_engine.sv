@@ -32,7 +32,7 @@ module lms_engine
   input  logic [59:0] table_read_data,
   output logic        table_write,
   output logic [5:0]  table_write_addr,
-  output logic [1:0]  table_write_seg,
+  output logic [1:0]  table_write_seg_next,   // field of the next cycle's write
   output logic [19:0] table_write_data
 );
 
@@ -246,12 +246,13 @@ module lms_engine
     data_value <= forward ? forward_value : stored;
   end
 
+  assign table_write_seg_next = data_seg;
+
   // sum and saturation
   assign sum = 21'(data_value) + 21'(data_update);
 
   always_ff @(posedge gclk) begin
     table_write_addr <= data_index;
-    table_write_seg <= data_seg;
     if (sum[20] != sum[19]) begin
       table_write_data <= sum[20] ? 20'h80000 : 20'h7ffff;
     end else begin

@@ -17,6 +17,7 @@ module obs_capture (
 
   // OBS SRAM WRITE PORT
   output logic        ram_write,
+  output logic        ram_open,       // clock gate window
   output logic [6:0]  ram_addr,
   output logic [1:0]  ram_slot,
   output logic [15:0] ram_data
@@ -123,6 +124,10 @@ module obs_capture (
   end
 
   // SRAM WRITE
+  // The SRAM's write clock is opened with each sample taken and closes one cycle after
+  // the last write.
+  assign ram_open = take || finishing;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_write <= 1'b0;
