@@ -176,3 +176,4 @@ include flow/checks.mk
 include flow/gatesim.mk
 include flow/signoff.mk
 include flow/ci.mk
+include flow/handoff.mk

@@ -1,0 +1,131 @@
+# HAND-OFF
+# Chip integration takes every view of both levels from build/handoff, each level in its own
+# folder with a MANIFEST. The views are copied or written from the final databases, and each
+# rule depends on the stage that makes its source, so a missing or stale database is rebuilt.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_TIMING  := $(HANDOFF)/timing
+HANDOFF_MODES   := $(CHECK_MODES)
+HANDOFF_CORNERS := $(CHECK_CORNERS)
+
+.PHONY: handoff timing-excerpts
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST) $(HANDOFF)/MANIFEST
+
+timing-excerpts: $(HANDOFF_TIMING)/timing.rst
+
+# TIMING SESSIONS
+# One openroad session a level, mode and corner, with the signed-off SDC and that corner's
+# Liberty and SPEF. Each writes the level's timing excerpt and its self-contained SDC.
+$(BUILD)/%/stamps/handoff_timing: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef FORCE
+	$(call stamp,$*,$^ $(foreach mode,$(HANDOFF_MODES),constraints/$*_$(mode).sdc) flow/timing_excerpts.tcl \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$($*_BLOCK_LIB))),BLOCK_LIB LANE_MASTER)
+
+$(BUILD)/kauai_dpd/stamps/handoff_timing: $(BUILD)/dpd_lane/dpd_lane_SS.lib
+
+# $(1) level, $(2) mode, $(3) corner
+define timing_session
+$(HANDOFF_TIMING)/$(1)_$(2)_$(3).tsv $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc &: $(BUILD)/$(1)/stamps/handoff_timing
+	@mkdir -p $(HANDOFF_TIMING) $(HANDOFF)/$(1)
+	$$(call run,$(1),8_timing_$(2)_$(3),env MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF) \
+	  SETUP_CORNERS='$(CHECK_SETUP_CORNERS)' $$(OPENROAD) flow/timing_excerpts.tcl)
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call timing_session,$(level),$(mode),$(corner))))))
+
+session_tables := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/$(level)_$(mode)_$(corner).tsv)))
+
+# TIMING EXCERPTS
+# The flat rows come from the flat timing run, which is started here only once both levels'
+# final views exist, since it never builds them.
+$(HANDOFF_TIMING)/timing.rst: $(session_tables) flow/timing_excerpts.py FORCE
+	$(MAKE) --no-print-directory $(flat_sessions)
+	$(CHECK_PYTHON) flow/timing_excerpts.py --levels $(LEVELS) --modes $(HANDOFF_MODES) \
+	  --setup-corners $(CHECK_SETUP_CORNERS) --hold-corners $(CHECK_CORNERS) --sessions $(HANDOFF_TIMING) \
+	  --flat $(FLAT) --srams $(MACRO_NAMES) --report $@
+
+# HOLD BUFFERS
+# The cell checks' own target writes the report. Its verdict is recorded and does not stop the
+# hand-off, but a report that is not written does.
+$(HANDOFF)/%/cell_checks.txt: $(BUILD)/%/6_final.odb $(BUILD)/%/2_floorplan.odb
+	@mkdir -p $(@D)
+	rm -f $(BUILD)/$*/reports/cell_checks.txt
+	-$(MAKE) --no-print-directory $*-cell-checks
+	cp $(BUILD)/$*/reports/cell_checks.txt $@
+
+$(HANDOFF)/kauai_dpd/cell_checks.txt: $(BUILD)/dpd_lane/6_final.odb
+
+$(HANDOFF)/hold_buffers.txt: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/cell_checks.txt)
+	for level in $(LEVELS); do \
+	  share=$$(grep '^hold_buffer_share' $(HANDOFF)/$$level/cell_checks.txt) || exit 1; \
+	  printf '%-10s %s\n' $$level "$$share"; \
+	done > $@
+
+# VIEWS OF A LEVEL
+# $(1) level
+define level_views
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/6_final.v $$@
+endef
+
+# The abstract step writes the three corners' Liberty together, and the final stage the SPEF.
+# $(1) level, $(2) corner
+define corner_views
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_SS.lib
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/$(1)_$(2).lib $$@
+
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp -L $(BUILD)/$(1)/6_final_$(2).spef $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level)))\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_views,$(level),$(corner)))))
+
+# MANIFESTS
+# One row a file: what it is, the make target that built it, what it was built from, and its
+# sha256. Descriptions take no commas, since they are arguments of call.
+manifest_row = printf '%s\t%s\t%s\t%s\t%s\n' "$(notdir $(1))" "$(2)" "$(3)" "$(4)" "$$(sha256sum $(1) | cut -c1-64)" >> $@.part
+
+# $(1) level
+define level_manifest
+	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).gds,layout with the kit's cells merged (the kit's SRAMs have no layout and stay empty cells),$(BUILD)/$(1)/6_final.gds,$(BUILD)/$(1)/6_final.def)
+	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).lef,abstract LEF,$(BUILD)/$(1)/$(1).lef,$(BUILD)/$(1)/6_final.odb)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes,$(BUILD)/$(1)/$(1)_SS.lib,$(BUILD)/$(1)/6_final.odb with 6_final.spef and constraints/$(1)_func.sdc);)
+	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).v,final netlist with scan chains and without supply pins,$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/6_final.odb)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).spef,parasitics for $(corner). The kit has one extraction rule set so all three corners are one extraction (6_final.spef),$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/6_final.odb);)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc,self-contained SDC of the $(mode) mode at $(corner): write_sdc of the signed-off constraints/$(1)_$(mode).sdc with its port delays resolved on the clock arrivals of this corner,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc,$(BUILD)/$(1)/6_final.odb with 6_final_$(corner).spef);))
+	@$(call manifest_row,$(HANDOFF)/$(1)/cell_checks.txt,hold-buffer share against the 8% limit with the SLVT share and utilization,$(1)-cell-checks,$(BUILD)/$(1)/6_final.odb)
+endef
+
+level_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v cell_checks.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)))
+
+$(foreach level,$(LEVELS),$(eval $(HANDOFF)/$(level)/MANIFEST: $(call level_files,$(level))))
+
+$(HANDOFF)/%/MANIFEST:
+	@echo "# $* hand-off views, written by make handoff (flow/handoff.mk)" > $@.part
+	@echo "# database $(BUILD)/$*/6_final.odb sha256 $$(sha256sum $(BUILD)/$*/6_final.odb | cut -c1-64)" >> $@.part
+	@echo "# checkout $$(git describe --always --dirty 2>/dev/null || echo unknown)" >> $@.part
+	@printf 'file\twhat\tmake target\tbuilt from\tsha256\n' >> $@.part
+	$(call level_manifest,$*)
+	mv $@.part $@
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_TIMING)/timing.rst $(HANDOFF)/hold_buffers.txt
+	@echo "# hand-off of both levels, written by make handoff (flow/handoff.mk)" > $@.part
+	@printf 'file\twhat\tmake target\tbuilt from\tsha256\n' >> $@.part
+	@$(call manifest_row,$(HANDOFF_TIMING)/timing.rst,setup at SS and hold at SS TT and FF in both modes for each level and flat,timing-excerpts,$(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb))
+	@$(call manifest_row,$(HANDOFF)/hold_buffers.txt,hold-buffer share of each level against the 8% limit,handoff,$(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb))
+	mv $@.part $@
