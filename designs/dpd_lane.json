@@ -11,13 +11,12 @@
     {"port": "core_rst_n", "active": "low", "sync": true}
   ],
   "bench": {
-    "top": "kauai_dpd_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
-    "inc": ["tb"],
+    "top": "dpd_lane_tb",
+    "files": ["rtl/dpd_pkg.sv", "tb/lane/lane_model_pkg.sv", "tb/lane/dpd_lane_tb.sv"],
+    "inc": ["tb/lane"],
     "data": ["tests/cases"],
-    "instance": "dut.u_lane0",
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=adapt", "+test=lms", "+test=align", "+test=reset_alone", "+test=reset_all +seed=3", "+test=reset_sweep", "+test=lane_reset_load", "+test=flags"],
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=loads", "+test=gaps", "+test=lane_reset", "+test=core_reset", "+test=both_resets", "+test=reset_load", "+test=overflow", "+test=underflow", "+test=capture", "+test=random +seed=1", "+test=random +seed=2"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

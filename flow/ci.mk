@@ -10,10 +10,10 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/gen_vectors.py --check
 
-# Bench on the RTL at both levels, and mutants from the top's bench
+# Bench on the RTL at both levels, each with its coverage and mutants
 ci-function:
 	signoff run signoff/kauai_dpd.toml --only lock,design,bench,coverage,mutants --out $(CI)/kauai_dpd_function
-	signoff run signoff/dpd_lane.toml --only lock,design,bench --out $(CI)/dpd_lane_function
+	signoff run signoff/dpd_lane.toml --only lock,design,bench,coverage,mutants --out $(CI)/dpd_lane_function
 
 # The top's early checks need the lane's views, which CI writes from the placed lane.
 ci-top-early:
