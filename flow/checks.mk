@@ -53,7 +53,7 @@ endef
 .PHONY: checks flat-timing clock-check-hier checks-selftest \
         $(addsuffix -clock-check,$(LEVELS)) $(addsuffix -cell-checks,$(LEVELS))
 
-checks: flat-timing clock-check-hier $(addsuffix -clock-check,$(LEVELS)) $(addsuffix -cell-checks,$(LEVELS))
+checks: eco-agreement flat-timing clock-check-hier $(addsuffix -clock-check,$(LEVELS)) $(addsuffix -cell-checks,$(LEVELS))
 
 # FLAT TIMING
 # One session a mode and corner, with setup at the slow corner and hold at all three.
@@ -96,6 +96,14 @@ clock-check-hier: $(foreach corner,$(CHECK_CORNERS),$(ARRIVALS)/kauai_dpd_arriva
 	@mkdir -p $(FLAT)
 	$(CHECK_PYTHON) flow/checks/clock_check.py --level kauai_dpd --domains core_clk $(clock_limits) \
 	  --hierarchy-skew $(call quote_each,$(CHECK_HIERARCHY_SKEW_PS)) --hierarchy-only --arrivals $^ --report $(FLAT)/clock_hierarchy.txt
+
+# ECO AGAINST SIGN-OFF
+# The ECO's own per-corner tables of the worst ten setup and hold paths against sign-off's
+# slack on the same paths, once both levels' sign-off runs have been made.
+eco-agreement:
+	@mkdir -p $(BUILD)/checks
+	$(CHECK_PYTHON) flow/checks/eco_agreement.py --level kauai_dpd $(BUILD)/kauai_dpd/reports $(BUILD)/signoff/kauai_dpd \
+	  --level dpd_lane $(BUILD)/dpd_lane/reports $(BUILD)/signoff/dpd_lane | tee $(BUILD)/checks/eco_agreement.txt
 
 # HOLD BUFFERS, VT MIX AND UTILIZATION
 # Starting utilization is read from the floorplan, and the top's from the rows of its logic band.
@@ -184,4 +192,14 @@ selftest-cells:
 	  --report $(SELFTEST)/cell_checks.txt,$(SELFTEST)/cell_checks.txt,\
 	  "hold_buffer_share      FAIL" "slvt_share             FAIL" "utilization_start      FAIL" "utilization_final      FAIL")
 
-checks-selftest: selftest-clock selftest-sram-tree selftest-flat selftest-cells
+# The top's first functional setup row at SS is made 3 ps better than the ECO found it.
+selftest-eco:
+	@mkdir -p $(SELFTEST)/eco_reports
+	cp $(BUILD)/kauai_dpd/reports/5_3_eco_timing_*.txt $(SELFTEST)/eco_reports/
+	awk 'NR == 2 { $$4 = $$4 + 3 } { print }' $(BUILD)/kauai_dpd/reports/5_3_eco_timing_func_SS.txt \
+	  > $(SELFTEST)/eco_reports/5_3_eco_timing_func_SS.txt
+	$(call expect_failure,$(SHELL) -c "$(CHECK_PYTHON) flow/checks/eco_agreement.py --level kauai_dpd \
+	  $(SELFTEST)/eco_reports $(BUILD)/signoff/kauai_dpd > $(SELFTEST)/eco_agreement.txt",$(SELFTEST)/eco_agreement.txt,\
+	  "1 disagreements")
+
+checks-selftest: selftest-clock selftest-sram-tree selftest-flat selftest-cells selftest-eco

@@ -8,21 +8,34 @@ set mode $::env(ECO_MODE)
 set input [expr {$mode eq "shift" ? "5_route" : "5_3_eco_shift"}]
 set output [expr {$mode eq "shift" ? "5_3_eco_shift" : "5_3_eco"}]
 set stem $output
+set spef $::env(OUT_DIR)/$input.spef
 set input $input.odb
+
+# Every corner that sign-off judges is loaded, so that hold repair at FF sees setup at SS. The
+# SDC's port budgets still count from one reference register for all three corners, where
+# sign-off picks one for each. The per-corner report after the round shows what that leaves.
+set corners {SS TT FF}
+set keep_case_analysis 1
 source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
 set reports $::env(OUT_DIR)/reports
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(OUT_DIR)/[file rootname $input].spef
+# The worst setup and hold slack of each corner as this session sees them, in ps
+proc write_worst {file} {
+  set report [open $file w]
+  foreach corner $::corners {
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 3 -sort_by_slack]
+      foreach end [lrange $ends 0 2] {
+        puts $report [format "%s %s %8.1f %s" $corner $side [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+      }
+    }
+  }
+  close $report
 }
-report_worst_slack -max -digits 1 > $reports/${stem}_before.txt
-report_tns -max -digits 1 >> $reports/${stem}_before.txt
-report_worst_slack -min -digits 1 >> $reports/${stem}_before.txt
-report_tns -min -digits 1 >> $reports/${stem}_before.txt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $reports/${stem}_before.txt
+write_worst $reports/${stem}_before.txt
 
 # REPAIR
 # Cells already placed are locked, so that legalization moves only the new and resized ones.
@@ -40,19 +53,65 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
 
+# HOLD
+# The nets and input pins that a net reaches through buffers
+proc buffered_loads {net} {
+  set nets [list $net]
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lassign [buffered_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] more_nets more_pins
+      lappend nets {*}$more_nets
+      lappend pins {*}$more_pins
+    } else {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [list $nets $pins]
+}
+
 # In shift mode the input ports' own nets are left alone, so that hold buffers go on the
 # branches that need them. On the core reset's port net they had slowed every functional load.
+# A reset port whose net ends only at its own reset synchronizer is left free, since a buffer
+# there delays nothing else.
 set port_nets {}
-foreach port [all_inputs] {
-  lappend port_nets {*}[get_nets -quiet [get_full_name $port]]
-}
+set reset_nets {}
 if {$mode eq "shift"} {
+  foreach port [all_inputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} continue
+    lassign [buffered_loads $net] nets pins
+    if {[llength $pins] && ![llength [lsearch -all -inline -not -regexp $pins {rst_sync\.stage1[^/]*/D$}]]} {
+      puts "eco_free_reset_net [get_full_name $port]"
+      lappend reset_nets {*}$nets
+    } else {
+      lappend port_nets $net
+    }
+  }
   set_dont_touch $port_nets
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-if {$mode eq "shift"} {
+
+# A second pass gives the reset nets 20 ps more hold margin, with every other net held. Port
+# budgets in this session count from one reference register for all corners, and on the top
+# in shift mode that register is 8.6 ps later at SS than the one sign-off picks there. The
+# reset paths keep hundreds of ps of setup slack in both modes, so the extra buffer costs nothing.
+if {[llength $reset_nets]} {
+  set held {}
+  foreach net [get_nets *] {
+    if {$net ni $reset_nets} { lappend held $net }
+  }
+  set_dont_touch $held
+  repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 20}]
+  unset_dont_touch $held
+}
+if {[llength $port_nets]} {
   unset_dont_touch $port_nets
 }
+write_worst $reports/${stem}_repaired.txt
+
+# LEGALIZATION
 foreach inst [$block getInsts] {
   if {[dict exists $movable [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }

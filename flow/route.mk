@@ -74,9 +74,16 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 
 # EXTRACTION AND TIMING ECO
 # Hold and setup are repaired once more on extracted wires, and only the nets of new, moved
-# or resized cells are routed again.
+# or resized cells are routed again. The routed result is then timed one corner a session, as
+# sign-off times it. $(1) level, $(2) mode, $(3) corner
+define eco_report
+	$(call run,$(1),5_8_report_$(2)_$(3),env ECO_MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1)_$(2).sdc \
+	  $(OPENROAD) flow/eco_report.tcl)
+
+endef
+
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$*,$^ $($*_SDC) constraints/$*_shift.sdc flow/load_corners.tcl flow/extract.tcl flow/eco.tcl,$(eco_settings))
+	$(call stamp,$*,$^ $($*_SDC) constraints/$*_shift.sdc flow/load_corners.tcl flow/extract.tcl flow/eco.tcl flow/eco_report.tcl,$(eco_settings))
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run,$*,5_3_extract,env INPUT=5_route.odb SPEF=5_route.spef RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
@@ -84,6 +91,8 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run,$*,5_5_extract,env INPUT=5_3_eco_shift.odb SPEF=5_3_eco_shift.spef RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/extract.tcl)
 	$(call run,$*,5_6_eco,env ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_7_extract,env INPUT=5_3_eco.odb SPEF=5_3_eco.spef RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call eco_report,$*,$(mode),$(corner))))
 
 # FILL, NETLIST AND PARASITICS
 $(BUILD)/%/stamps/final: $(BUILD)/%/5_3_eco.odb FORCE
