@@ -39,6 +39,7 @@ kauai_dpd_PIN_DEPTH          := 0.192
 # M7 has the pitch of M6, because the SRAM tower draws most of the top's current through it.
 kauai_dpd_PDN_M5_PITCH   := 5.4
 kauai_dpd_PDN_M6_PITCH   := 5.4
+kauai_dpd_PDN_SRAM_M5_PITCH := 1.08
 kauai_dpd_PDN_M7_PITCH   := 5.4
 kauai_dpd_PDN_M8_PITCH   := 12.5
 kauai_dpd_PDN_M9_PITCH   := 25.0
@@ -60,6 +61,8 @@ kauai_dpd_SCAN_DEDICATED   := apb_clk=scan_in[19]
 kauai_dpd_PLACE_DENSITY := 0.60
 kauai_dpd_CELL_PAD      := 1
 kauai_dpd_SETUP_MARGIN  := 0
+# Lane and SRAM inputs have no Liberty slew limit: they are held to the cells' 320 ps.
+kauai_dpd_MACRO_PIN_SLEW := 320
 # Half a lane across and half a lane high, in um
 kauai_dpd_DPL_MAX_DISPLACEMENT := 40 80
 

@@ -32,10 +32,15 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $::env(LANE_MAST
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-# Their M4 supply pins are crossed by the top's M5 straps.
+# Their M4 supply rails run across the 8.4 um macros, so the top's 5.4 um M5 pitch met each rail
+# once or twice, and run 11's drop map put the worst drop of both nets on those crossings. Straps
+# of their own at a fifth of the pitch take every SRAM's current up to M6 at six or seven points
+# a rail.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) \
   -halo "$::env(SRAM_HALO) $::env(SRAM_HALO) $::env(SRAM_HALO) $::env(SRAM_HALO)"
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
