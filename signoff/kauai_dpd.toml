@@ -187,3 +187,10 @@ name = "dpd_lane"
 lef = "$build/dpd_lane/dpd_lane.lef"
 gds = "$build/dpd_lane/6_final.gds"
 lib = { slow = "$build/dpd_lane/dpd_lane_SS.lib", typical = "$build/dpd_lane/dpd_lane_TT.lib", fast = "$build/dpd_lane/dpd_lane_FF.lib" }
+
+# POWER WINDOW
+# Power is averaged over the workload run's window, in which all four lanes stream while one lane
+# is captured and adapted, and not over the table loading ahead of it. The run prints both ends.
+[power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
