@@ -202,10 +202,10 @@ LANE_SIDES = [
     (r".*", "N"),
 ]
 TOP_SIDES = [
-    (r"host_sym\d\[\d+\]|host_valid\d|core_clk|core_rst_n", "N"),
+    (r"host_sym\d\[\d+\]|host_valid\d|core_clk|core_rst_n|scan_(in|out)\[([0-9]|1[0-5])\]", "N"),
     (r"dac_code\d\[\d+\]|lane_clk\d|lane_rst_n\d", "S"),
     (r"mon_data\[\d+\]|mon_valid|obs_clk|obs_rst_n", "W"),
-    (r"apb_\w+(\[\d+\])?|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "E"),
+    (r"apb_\w+(\[\d+\])?|scan_en|scan_in\[1[6-9]\]|scan_out\[1[6-9]\]", "E"),
 ]
 
 

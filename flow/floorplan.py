@@ -267,6 +267,9 @@ def top_floorplan(outline):
         for bit, port in enumerate(ports(rf"host_sym{index}\[\d+\]")):
             north.add(port, pin_center(lane, f"sym_in[{bit}]"))
         north.add(ports(f"host_valid{index}")[0], pin_center(lane, "sym_valid"))
+        for bit in range(4):
+            north.add(ports(rf"scan_in\[{4 * index + bit}\]")[0], pin_center(lane, f"scan_in[{bit}]"))
+            north.add(ports(rf"scan_out\[{4 * index + bit}\]")[0], pin_center(lane, f"scan_out[{bit}]"))
         for bit, port in enumerate(ports(rf"dac_code{index}\[\d+\]")):
             south.add(port, pin_center(lane, f"dac_code[{bit}]"))
         south.add(ports(f"lane_clk{index}")[0], pin_center(lane, "lane_clk"))
@@ -280,14 +283,15 @@ def top_floorplan(outline):
     spread(west, monitor, box.yMin(), box.yMax())
 
     # The top routes nothing across a lane (M7 runs north-south, M8 and M9 carry power), so the east pins sit
-    # level with the strips: APB in the south strip on its way to the tower, scan in the north strip beside
-    # the lanes' scan ports.
+    # level with the strips: APB in the south strip on its way to the tower, the top's own chains and scan_en
+    # in the north strip. A lane's chain ports sit above the lane's own scan pins, since from the east edge the
+    # functional budget of lane 0's scan inputs left too little time for 270 um of wire.
     apb = []
     for pattern in (r"apb_clk", r"apb_rst_n", r"apb_psel", r"apb_penable", r"apb_pwrite", r"apb_pready",
                     r"apb_pslverr", r"apb_paddr\[\d+\]", r"apb_pwdata\[\d+\]", r"apb_prdata\[\d+\]"):
         apb += ports(pattern)
     spread(east, apb, 0, last.yMin())
-    test = ports("scan_en") + ports(r"scan_in\[\d+\]") + ports(r"scan_out\[\d+\]")
+    test = ports("scan_en") + ports(r"scan_in\[1[6-9]\]") + ports(r"scan_out\[1[6-9]\]")
     spread(east, test, last.yMax(), um(die[3]))
     for edge in edges.values():
         edge.place()
