@@ -246,7 +246,8 @@ Lane ports
      - out
      - lane_clk
      - north
-     - high from an underflow until the read side resumes, at least 4 cycles
+     - high from an underflow until the read side resumes, at least 4 cycles, and low
+       while either side is in reset
    * - ``status_overflow``
      - 1
      - out
@@ -333,7 +334,8 @@ entries are unsigned 8-bit.
   either the old or the new value of every entry, so codes during a push mix old and
   new entries.
 
-The FIFO write side takes a word on every core_clk cycle unless the FIFO is full.
+The FIFO write side takes a word on every core_clk cycle unless the FIFO is full or
+either side is in reset.
 The read side starts after every reset or underflow once it sees a fill of 4, and
 then reads on every lane_clk cycle.
 
@@ -397,11 +399,11 @@ edge ``e+2``. The tap keeps running while only the lane side is in reset, with
 ``cap_valid`` at 0.
 
 ``status_underflow`` rises on the lane_clk edge after the running read side finds the
-FIFO empty, and stays high until it reads again, which is at least 4 cycles later.
-It is never raised by the priming after a reset. ``status_overflow`` pulses for one
-core_clk cycle for every host word dropped on a full FIFO. The top synchronizes
-``status_underflow`` into core_clk. A rising edge of the synchronized underflow and
-every overflow pulse set the lane's sticky bit in FLAGS.
+FIFO empty, and stays high until it reads again, which is at least 4 cycles later, or
+until either side is reset. It is never raised by the priming after a reset.
+``status_overflow`` pulses for one core_clk cycle for every host word dropped on a full
+FIFO. The top synchronizes ``status_underflow`` into core_clk. A rising edge of the
+synchronized underflow and every overflow pulse set the lane's sticky bit in FLAGS.
 
 Monitor samples
 ===============
@@ -462,15 +464,24 @@ A master field is a 20-bit two's complement value with 4 integer and 16 fraction
 bits. Every core reset clears all master fields of all lanes to 0. The capture and
 obs SRAMs are cleared by no reset and hold undefined data until they are written.
 
+Every SRAM clock pin is gated, and the gating cannot be seen at the ports. A command
+opens the gates of the SRAMs that it uses for as long as it runs, the master clear
+after a core reset opens the master write gates, and the obs write gate is open from
+the first sample of a capture to the last. An indirect access opens the gate of its
+own SRAM one core_clk cycle before the SRAM access and closes it after. No access
+waits for a gate, and every result is the one that free-running SRAM clocks would
+give.
+
 Registers
 =========
 
 The registers sit on an APB3 slave with 32-bit data and a 12-bit byte address.
 The response is registered in the setup phase, so direct registers and refused
-transfers complete without wait states, except a transfer cut off by a core reset. Indirect registers and windows are served by
-the core through the access channel, with wait states until its answer has crossed
-back. Their number is not fixed, and a testbench must accept any count. Bits outside
-the fields are ignored on write and read as 0.
+transfers complete without wait states. The only exception is a transfer that starts
+during an APB reset or in the two apb_clk cycles after it (see Resets). Indirect
+registers and windows are served by the core through the access channel, with wait
+states until its answer has crossed back. Their number is not fixed, and a testbench
+must accept any count. Bits outside the fields are ignored on write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -566,9 +577,11 @@ Fields
      - 0
      - ``busy``
      - RO
-     - 0
+     - core state
      - a command is running, from its CMD write until the core's acknowledge has
-       fallen, or the core is not ready (see Errors)
+       fallen, or the core is not ready (see Errors). It reads 1 from power-up until
+       the master clear has ended. After an APB reset alone the first transfer reads
+       the core's true state.
    * - STATUS
      - 1
      - ``aborted``
@@ -657,10 +670,10 @@ Fields
 
 ID reads 0x4B445021 (0x4B445031 with ``SEGMENTS`` = 3). STATUS bits 1 and 2 are
 cleared by the next accepted CMD write. FLAGS lives on core_clk, so a core reset
-clears it and an APB reset does not. An APB reset returns all other registers to their reset
-values. A master window read returns the field sign-extended to 32 bits, and a write
-takes ``pwdata[19:0]`` into that field only, leaving the other fields, lanes and the
-lane tables unchanged.
+clears it and an APB reset does not. An APB reset returns all other registers to
+their reset values. A master window read returns the field sign-extended to 32 bits,
+and a write takes ``pwdata[19:0]`` into that field only, leaving the other fields,
+lanes and the lane tables unchanged.
 
 Errors
 ------
@@ -738,8 +751,11 @@ handshake crossings add a few apb_clk cycles to busy.
 - BATCH spends ``(512 - align_offset) x SEGMENTS`` cycles on updates and takes at most
   ``512 x SEGMENTS + 16`` cycles in all.
 - PUSH loads ``64 x SEGMENTS`` entries at about 12 cycles each (about 1,550 cycles at
-  ``SEGMENTS`` = 2). It waits while the lane is in reset.
+  ``SEGMENTS`` = 2).
 - LOAD takes one load.
+
+PUSH and LOAD wait while their lane is in reset, so busy stays set until the lane is
+released or the core is reset.
 
 Capture
 -------
@@ -902,53 +918,121 @@ Each reset alone
 Where requests meet
 ===================
 
+Requests meet where a command, an indirect access, a lane or a reset reaches an SRAM,
+a register or a handshake that another one is using. The busy flag and the order of
+the APB transfers keep most of them apart. The table gives the outcome of each case,
+or says that the order is free. Run names the runs of the top's testbench
+(``+test=NAME``) that exercise the case, and a run marked lane belongs to the lane's
+testbench.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 28 52 20
 
    * - Case
      - Outcome
+     - Run
    * - CMD write while busy
-     - PSLVERR, the running command is not affected
-   * - capture, obs or master window access during capture, batch or push
-     - PSLVERR with no wait state, the SRAMs and the command's result are unchanged
+     - PSLVERR, and the running command is not affected
+     - ``adapt``
+   * - capture, obs or master window access during a capture, batch or push
+     - PSLVERR with no wait state. The SRAMs and the command's result are unchanged.
+     - ``adapt``
    * - FLAGS access while a command runs
      - served normally
+     - ``adapt``
    * - write to STEP, CAP_SLOT, LOAD, ALIGN or MSEL while busy
-     - accepted, used from the next command on
+     - accepted. The running command keeps the values of its CMD write, and the new
+       values are used from the next command or window access on.
+     - ``adapt``
    * - FLAGS bit set by an event in the cycle of its RW1C clear
      - the set wins and the bit reads 1
+     - ``flags``
    * - FLAGS cleared while ``status_underflow`` is still high
      - the bit stays clear until the next underflow
-   * - engine read of a master entry whose update is still in the pipeline
-     - the newer value is forwarded, and the batch result equals sequential updates
-   * - engine read and write of one master address on the same edge
-     - the SRAM returns the old word and the forwarded value is used
+     - no run
    * - master entry written over APB while idle
      - reaches the lane only with the next PUSH
+     - ``lms``, ``reset_alone``
+   * - master write over APB and a PUSH of that lane
+     - the order of the two APB transfers decides. A write completes only after it is
+       in the SRAM, so a PUSH written after it sends the new value. A write during the
+       PUSH gets PSLVERR and changes nothing.
+     - ``workload``, ``adapt``
+   * - capture word written over APB, then a BATCH
+     - the batch uses the written record, because the write is in the SRAM when its
+       transfer completes
+     - ``lms``
+   * - engine read of a master entry whose update is still in the pipeline
+     - the newer value is forwarded, and the batch result equals sequential updates
+     - ``lms``
+   * - engine read and write of one master address on the same edge
+     - the SRAM returns the old word and the forwarded value is used
+     - ``lms``
+   * - first indirect access to an SRAM after a reset or a command, with its clock
+       gated
+     - served with the usual wait states and data, because the access opens the gate
+       before it reaches the SRAM
+     - every run after power-up, ``reset_alone``, ``reset_all``, ``adapt``,
+       ``flags``
+   * - capture or obs window access while the obs side writes samples
+     - they never meet. The obs side writes only during a capture, which refuses
+       window accesses. A core reset stops its writes within three obs_clk cycles,
+       long before the core is ready again, and an obs reset stops them at once.
+     - ``flags``, ``adapt``
+   * - CMD write or indirect access while the master clear runs after a core reset
+     - PSLVERR until the APB side sees the core ready, which is after the last clear
+       write. The first accepted command or access starts after the clear and never
+       meets it.
+     - ``reset_alone``
    * - push or load while the lane carries traffic
-     - order is free: each code uses the old or the new value of each entry
+     - the order is free. Each code uses the old or the new value of each entry, so
+       codes during a push mix old and new entries.
+     - ``reset_sweep``, ``lane_reset_load``, lane ``loads``
+   * - LOAD or PUSH to a lane that is in reset
+     - the request is raised and held, and the lane serves it after its release, so
+       the entry holds the loaded value. The command completes then, and busy stays
+       set until it does.
+     - ``lane_reset_load``, lane ``reset_load``
    * - lane reset during a push or load
-     - the push waits while the lane is in reset and a request still high is served
-       after the release. An entry loaded just before the reset may be cleared by
-       it. Every entry then holds its default or its pushed value, and every entry
-       loaded after the release holds its pushed value. Firmware pushes again.
-   * - core reset during a push or load
-     - the command ends with STATUS.aborted. The entry in flight may or may not be
-       written, and the lane keeps its tables.
+     - the push waits while the lane is in reset, and a request still high is served
+       after the release. An entry loaded just before the reset may be cleared by it.
+       The command completes with STATUS.aborted and STATUS.error clear. Every entry
+       then holds its default or its pushed value, and every entry loaded after the
+       release holds its pushed value. Firmware pushes again.
+     - ``lane_reset_load``, lane ``reset_load``
+   * - core reset between a CMD write and the end of its push or load
+     - the command ends with STATUS.aborted, or completes if the core's acknowledge
+       has reached the APB side first. It is never started after the reset, because
+       the core takes only a request that it has seen low after its own reset. The
+       entry in flight may or may not be written, and the lane keeps its tables.
+     - ``reset_sweep`` (load), ``reset_all`` (push, with every other reset), lane
+       ``reset_load``
    * - core reset during a capture or batch
      - the command ends with STATUS.aborted. The capture and obs SRAMs keep what was
        written, and the master tables are cleared.
+     - ``adapt``
+   * - core reset during an indirect transfer
+     - PSLVERR once the APB side sees the core not ready. A write may or may not have
+       taken effect, and a master write is cleared with the rest of the tables.
+     - ``adapt`` (FLAGS read)
    * - obs reset during a capture
      - the capture ends early with STATUS.error and FLAGS.cap_error
+     - ``flags``
    * - CAPTURE while the obs side is in reset or not yet aligned
      - the capture waits, with busy set, until the obs side is aligned
+     - ``reset_alone``
    * - reset, underflow or overflow of the captured lane during a capture
      - the capture completes, but its records may not match the transmitted symbols.
        The lane needs a new calibration.
+     - ``flags`` (overflow)
    * - APB reset during a command
      - the command completes with the arguments of its CMD write, and its STATUS
        result is lost. Busy reads 1 until the core drops its acknowledge, and a CMD
        write meanwhile gets PSLVERR.
+     - ``reset_sweep``
    * - APB reset during an indirect transfer
-     - the transfer is lost, and a write may or may not have taken effect
+     - the transfer is lost, and a write may or may not have taken effect. The next
+       indirect transfer is served once the core has dropped its answer to the lost
+       one.
+     - ``reset_alone``
