@@ -12,7 +12,7 @@
   ],
   "bench": {
     "top": "dpd_lane_tb",
-    "files": ["rtl/dpd_pkg.sv", "tb/lane/lane_model_pkg.sv", "tb/lane/dpd_lane_tb.sv"],
+    "files": ["rtl/dpd_pkg.sv", "tb/dpd_golden_pkg.sv", "tb/lane/lane_model_pkg.sv", "tb/lane/dpd_lane_tb.sv"],
     "inc": ["tb/lane"],
     "data": ["tests/cases"],
     "seconds": 20,

@@ -88,16 +88,17 @@ First review
      - shared master address, data and mask nets, tied unused bits, SRAM clock pins on
        the register tree (the planned 40 ps early tap was dropped, because the mask path
        has no setup margin to give), hold repaired on routes only
-     - ``make kauai_dpd-cell-checks``: hold buffers 2.11% of the top's cell area
-       (19.8 um2) after routing in run 11
+     - ``make kauai_dpd-cell-checks``: hold buffers 2.75% of the top's cell area
+       (26.0 um2) after routing in run 12
    * - R9
      - Windows of 80 ps in each level do not nest inside 100 ps across levels. A lane
        view timed with the port's driving cell adds about 25 ps, which gives 105 ps.
      - minor
      - core_clk within 60 ps in each level, lane views without ``set_driving_cell``,
        one corner a session
-     - ``make clock-check-hier``: core_clk within 79.7 ps over both levels at SS,
-       66.7 ps at TT and 64.6 ps at FF, with 41.6 ps at the top and 10.4 ps in a lane
+     - ``make clock-check-hier``: core_clk within 85.3 ps over both levels at SS,
+       67.0 ps at TT and 63.7 ps at FF, with 46.0 ps at the top and 10.5 ps in a lane
+       (run 12)
    * - R10
      - An APB access to the single-port capture SRAM collides with a capture, and a
        master entry written after a push leaves the lane table stale.
@@ -164,8 +165,8 @@ The revised plan was reviewed again in the same way.
      - each lane's current is drawn at the lane's M6 supply pins, and every macro is
        given a power, the lane's from its own workload run
      - sign-off ir at the top with each lane's power from its own run: VDD drops
-       3.82% and VSS 3.22% against 2% in run 11, missed and listed in
-       signoff/pending, where sign-off draws 7.84 mW from each master-table SRAM
+       1.36% and VSS 1.30% against 2% in run 12, after the SRAM clock gates and the
+       grid over the SRAMs (3.82% and 3.22% in run 11)
    * - 4
      - Port delays without a clock reference. Written against the bare clock, the DAC
        output budget counts the whole lane_clk tree into the path, and the host
@@ -189,3 +190,81 @@ The revised plan was reviewed again in the same way.
        13 and 128 cycles, FLAGS shows them, and a new calibration of lane 2 pairs
        every record exactly, in its own captures and in the next one. ``flags``:
        underflow and overflow set the lane's bits.
+
+Review after the first full pass
+================================
+
+The plan's changes after the first full pass were read against the specification
+and the design as built, by working cases through them. Each case below was fixed in
+the plan before the change was made, and is shown by the test, assertion or run in
+the last column on the design as it stands (run 12, runs/12_closure.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and outcome
+   * - D1
+     - The SRAM gates do not fit the top's tree hooks. The hooks detached every SRAM
+       clock pin before the tree and re-hung it after, so a gate in the wrapper would
+       drive nothing during the tree build and be left where the builder puts it. The
+       SRAM pins would end up about 30 ps after their flops, top core_clk skew would
+       rise from 47 to about 77 ps, and every SRAM read path would lose 30 ps.
+     - serious
+     - the gate takes the place of the SRAM's clock buffer: the hooks detach the
+       gate's clock pin and hang it from the register tree beside its SRAM, and the
+       clock check lists each SRAM clock pin against its launching flops
+     - ``make kauai_dpd-clock-check``, SRAM clock pins against their launching
+       registers at SS, TT and FF: every SRAM pin within 23 ps of its latest
+       launching register, and top core_clk skew 46.0 ps at SS in run 12 (60 ps
+       allowed), met
+   * - D2
+     - The gate enables would come from the same combinational command-state logic as
+       the SRAM enables and the write-data mux, which already failed setup by 5.4 ps,
+       and a latch gate needs its enable about 60 ps before its clock pin.
+     - serious
+     - each gate's enable is a register beside the gate, set one cycle ahead of the
+       first access and cleared after the last; the SRAM enables still select the
+       cycles
+     - setup at SS on every SRAM gate's enable pin, at least +632.4 ps on run 12's
+       database (an sta session with the sign-off SDC and SS parasitics); bench
+       runs ``adapt``, ``lms``, ``align``, ``workload``, ``reset_alone`` and
+       ``reset_all`` read and write each SRAM right after reset and after each
+       batch, push and capture, and check the clear, all exact; met
+   * - D3
+     - An ECO that repairs one corner a session lets FF hold repair buffer the SRAM
+       write-data pins without seeing their SS setup, and the later SS session can
+       only resize.
+     - serious
+     - the ECO repairs with every corner of a mode in one session and then reports
+       each corner alone as sign-off does; the two views must agree on the worst paths
+     - ``make eco-agreement``: the ECO's one-corner tables against sign-off on the
+       ten worst setup and hold paths of each mode, corner and level, 240 rows
+       within 0.01 ps in run 12, met. A shift-mode hold miss at FF (-8.3 ps) came
+       from the ECO's own route, which slowed the apb_clk trunk after the repair;
+       it stays open in signoff/pending
+   * - D4
+     - A capture and a batch with their APB turnarounds take about 2,300 core cycles,
+       more than the 2,100-cycle window, and sign-off averaged power over the whole
+       run (mostly table loading), so the batch was about 3% of the power window.
+     - minor
+     - a window and stream of at least 2,400 cycles, FIGURE marks at the window's
+       ends, and the power window set to them
+     - ``workload``: FIGURE window_from_ns and window_to_ns, a 2,450-cycle window
+       holding the capture and batch (2,278 cycles), sign-off's power over that
+       window (85.75 mW, workload_ns 2,307.9) and the stream exact against the
+       model in run 12, met
+   * - D5
+     - The obs SRAM's write clock was to open only on word writes, but obs_capture
+       writes one masked 16-bit slot every obs cycle, so 384 of 512 samples would be
+       lost.
+     - minor
+     - the obs write gate is open from each sample taken to one cycle after the last
+       write
+     - ``adapt``, ``align`` and ``workload``: all 512 samples of a capture read back
+       and checked, exact in run 12; a gate that opened late or closed early failed
+       them in a fault trial, met

@@ -2,66 +2,605 @@
 Kauai-DPD integration notes
 ============================
 
-Kauai-DPD is a hard macro that carries the four transmit lanes of the module DSP
-from the host SerDes to the DAC slices. It sits with its long side on the DAC row,
-each lane under its slice, and takes its host words from the north. These notes
-list what the chip must provide and how firmware runs the adaptation. Ports,
-registers, reset lengths and reset effects are specified in the Kauai-DPD interface.
+Kauai-DPD carries the four PAM4 transmit lanes of the module DSP from the host SerDes to
+the DAC slices, in ASAP7 at 1062.5 MHz. The top ``kauai_dpd`` is a hard macro of 326.16
+x 163.08 um with its long side on the DAC row. It contains four copies of the lane
+partition ``dpd_lane`` (63.07 x 143.64 um), each under its DAC slice, and a tower of six
+SRAMs with the adaptation logic at the west end. Ports, registers, resets and their
+effects are specified in the Kauai-DPD interface, and the floorplan and clocking in the
+Kauai-DPD plan.
+
+Chip integration takes the block from this repository alone (see Hand-off views).
+Figures below are from run 12, a rebuild of both levels from a clean checkout by ``make
+signoff`` (commit a35ad28). They come from its sign-off reports
+(``build/signoff/LEVEL/report.json`` and the path reports beside it), from the checks of
+``make checks`` (``clock_check.txt`` and ``cell_checks.txt`` of each level,
+``build/flat/clock_hierarchy.txt`` and ``build/flat/flat_timing.txt``), from the scan
+reports (``scan_chains.txt`` and ``scan_flush.txt`` of each level) and from the LEF and
+Liberty views.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 26 42
+   :widths: 16 14 10 24 36
 
    * - Clock
      - Frequency
+     - Pin
      - Source
      - Condition
    * - ``core_clk``
      - 1062.5 MHz
+     - north
      - module PLL, host edge
      - same frequency as every lane_clk
    * - ``lane_clk0`` to ``lane_clk3``
      - 1062.5 MHz
+     - south
      - DAC slice of each lane
      - same PLL as core_clk, any phase
    * - ``obs_clk``
      - 531.25 MHz
+     - west
      - monitor ADC
-     - from the same reference, with a phase to core_clk that stays fixed after reset
+     - same reference, with a phase to core_clk that stays fixed after reset
    * - ``apb_clk``
      - 100 MHz
+     - east
      - system controller
      - none
    * - tester clock
      - 100 MHz
-     - tester, on every clock pin
+     - every clock pin
+     - tester
      - scan shift only, with ``scan_en`` high
 
-We rely on two relations that timing does not use:
+Every crossing between these clocks is synchronized inside the block, so the chip may
+run them with any phase. We rely on two relations that timing does not use:
 
-- The lane FIFOs have the same rate on both sides. A lane_clk that stops or slips
-  shows up as an underflow or overflow in FLAGS.
-- The record-to-sample alignment holds only while obs_clk keeps its phase to
-  core_clk. A phase step needs a new calibration, just like a reset.
+- The lane FIFOs have the same rate on both sides. A lane_clk that stops or slips shows
+  up as an underflow or overflow in FLAGS.
+- The record-to-sample alignment holds only while obs_clk keeps its phase to core_clk. A
+  phase step needs a new calibration, as a reset does.
 
-Port timing counts from the mean clock arrival at the port registers. The DAC slices
-must sample ``dac_codeN`` against a lane_clk latency of about 400 ps at SS at the DAC
-registers, and the host SerDes must launch against the core_clk arrival at the lanes'
-write registers. The exact latencies at each corner are in the hand-off timing
-reports.
+Pins and layers
+===============
+
+Pins are placed by interface, each group facing the block it talks to. Every signal pin
+is 0.024 um wide and reaches 0.192 um into the outline, on M5 along the north and south
+edges and on M4 along the east and west edges. Buses run in bit order, bit 0 at the west
+end of a horizontal edge and at the south end of a vertical one. Positions below are pin
+centres in um from the lower left corner, as the LEFs of run 12 give them.
+
+.. list-table:: ``kauai_dpd`` (1153 signal pins)
+   :header-rows: 1
+   :widths: 10 8 40 8 34
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position
+   * - north
+     - M5
+     - ``host_symK[49:0]``, ``host_validK``
+     - 204
+     - above lane K: x = 46.0 to 107.8, 117.3 to 179.1, 188.1 to 249.9 and 259.4 to
+       321.2 for K = 0 to 3, with ``host_validK`` in the middle of its lane's bits
+   * - north
+     - M5
+     - ``scan_in[4K+3:4K]``, ``scan_out[4K+3:4K]``
+     - 32
+     - above lane K's own scan pins: x = 46.1 to 49.7, 117.4 to 121.0, 188.3 to 191.9
+       and 259.5 to 263.1
+   * - north
+     - M5
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - middle of the edge, ``core_clk`` at x = 163.1
+   * - south
+     - M5
+     - ``dac_codeK[199:0]``
+     - 800
+     - under lane K: x = 45.5 to 108.3, 116.8 to 179.5, 187.6 to 250.4 and 258.9 to
+       321.7
+   * - south
+     - M5
+     - ``lane_clkK``, ``lane_rst_nK``
+     - 8
+     - middle of lane K, ``lane_clkK`` at x = 76.9, 148.2, 219.0 and 290.3
+   * - west
+     - M4
+     - ``obs_clk``, ``obs_rst_n``, ``mon_valid``, ``mon_data[11:0]``
+     - 15
+     - y = 81.0 to 112.4, beside the 128x64 SRAM
+   * - east
+     - M4
+     - ``apb_*``, ``apb_clk``, ``apb_rst_n``
+     - 83
+     - y = 0.1 to 9.1, the south-east corner
+   * - east
+     - M4
+     - ``scan_en``, ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 9
+     - y = 153.4 to 162.5, the north-east corner
+
+The top's supply pins are its grid. Its LEF gives VDD and VSS as the shapes of the mesh
+from M1 to M9, and the chip connects to the M9 straps: 13 of each rail, 1.6 um wide and
+vertical, 25 um apart within a rail, VDD from x = 18.36 and VSS from x = 5.86. Each
+strap runs from y = 5.5 to 157.1 (VDD) or 2.3 to 153.9 (VSS). The top routes signals up
+to M7, and M8 and M9 carry only the mesh.
+
+The lane's pins are seen only by the top, and they are listed here because the lane's
+views are handed off too.
+
+.. list-table:: ``dpd_lane``
+   :header-rows: 1
+   :widths: 10 8 44 8 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position
+   * - north
+     - M5
+     - ``sym_in[49:0]``, ``sym_valid``
+     - 51
+     - across the lane, x = 0.6 to 62.5
+   * - north
+     - M5
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - middle, ``core_clk`` at x = 31.5
+   * - north
+     - M5
+     - ``cap_*``, ``tload_*``, ``status_*``, ``scan_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+     - 49
+     - west half, x = 0.3 to 25.0
+   * - south
+     - M5
+     - ``dac_code[199:0]``
+     - 200
+     - across the lane, x = 0.2 to 62.9
+   * - south
+     - M5
+     - ``lane_clk``, ``lane_rst_n``
+     - 2
+     - middle, ``lane_clk`` at x = 31.5
+   * - supply
+     - M6
+     - ``VDD``, ``VSS``
+     - 27 each
+     - horizontal straps of 61.3 um, 5.4 um apart in a rail
+
+Every input expects a driver no weaker than ``BUFx4_ASAP7_75t_R``, and every output is
+timed into 5 fF. These are the driver and load of both levels' sign-off, and a larger
+load needs a buffer on the chip's side.
+
+Clock insertion
+===============
+
+Insertion is the rising-edge arrival at a register or SRAM clock pin, counted from the
+block's clock pin with the port driver of the SDC. The top's figures come from a flat
+session with each lane's own extraction, and the lane's from the lane alone. All are
+nominal, without the 5% OCV derate. The limits are the specification's (595 ps for
+core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
+
+.. list-table:: Insertion from the top's pins, run 12, ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock and sinks
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, top registers and SRAM clock pins
+     - 292.8 to 338.8
+     - 218.8 to 251.6
+     - 177.7 to 209.6
+   * - ``core_clk``, SRAM clock pins alone (10)
+     - 325.9 to 338.8
+     - 240.3 to 251.6
+     - 192.3 to 202.9
+   * - ``core_clk``, registers of the four lanes
+     - 253.5 to 307.5
+     - 184.6 to 228.8
+     - 145.9 to 185.5
+   * - ``core_clk``, both levels together
+     - 253.5 to 338.8
+     - 184.6 to 251.6
+     - 145.9 to 209.6
+   * - ``lane_clkK``, registers of lane K
+     - 178.4 to 195.8
+     - 130.9 to 146.0
+     - 102.8 to 117.9
+   * - ``obs_clk``, registers and the obs SRAM write clock
+     - 105.5 to 130.6
+     - 76.1 to 91.8
+     - 60.1 to 70.4
+   * - ``obs_clk``, obs SRAM write clock alone
+     - 130.6
+     - 91.8
+     - 70.4
+   * - ``apb_clk``, registers
+     - 304.4 to 312.6
+     - 250.6 to 257.7
+     - 221.0 to 228.0
+
+.. list-table:: Skew, run 12, ps
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - ``core_clk`` in the top
+     - 46.0
+     - 32.7
+     - 32.0
+     - 60
+   * - ``core_clk`` in each lane
+     - 10.5
+     - 8.5
+     - 7.7
+     - 60
+   * - ``core_clk`` across both levels
+     - 85.3
+     - 67.0
+     - 63.7
+     - 100
+   * - ``lane_clkK`` in lane K
+     - 17.4
+     - 15.1
+     - 15.0
+     - 80
+   * - ``obs_clk``
+     - 25.1
+     - 15.7
+     - 10.3
+     - 80
+   * - ``apb_clk``
+     - 8.2
+     - 7.1
+     - 6.9
+     - 80
+
+The 60 ps on core_clk within a level is our own split of the specification's 100 ps, so
+that the two levels nest. Every SRAM clock pin hangs from the register tree through its
+own clock gate, beside the registers that launch into it. The clock check lists each
+SRAM clock pin against the latest of those registers, and a negative figure below means
+that the SRAM pin comes first.
+
+.. list-table:: SRAM clock pin less its latest launching register, run 12, ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM clock pins
+     - SS
+     - TT
+     - FF
+   * - core_clk pins (10)
+     - 7.1 to 23.4
+     - -7.5 to 7.0
+     - -16.6 to -2.5
+   * - obs SRAM write clock
+     - 16.0
+     - 7.0
+     - 1.4
+
+The lane alone, from its own pins, gives these figures:
+
+.. list-table:: Insertion from the lane's pins, run 12, ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 104.6 to 115.1
+     - 77.0 to 85.5
+     - 61.3 to 69.0
+   * - ``lane_clk``
+     - 211.7 to 229.1
+     - 154.3 to 169.2
+     - 121.4 to 136.3
+
+The lane's own check gives about 33 ps more on lane_clk than the flat session gives for
+the same registers from the top's pin. The lane's Liberty arcs, timed without a port
+driver, lie close to the flat figures, so most of the difference is the port driver on
+the lane's clock net, which the flat session appears to see only in part. We have not
+traced it further, so a DAC budget should take the lane's figure.
+
+The Liberty views state each clock's insertion as clock-tree arcs, timed without a port
+driver. Note that the top's view has no lane_clk register of its own, so its
+``lane_clkK`` arcs cover only the wire to the lane's pin (1.9 ps at SS). The DAC timing
+is in the output arcs of ``dac_codeK``.
+
+.. list-table:: Clock-tree arcs of the Liberty views, rising edge, run 12, ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - View and clock
+     - SS
+     - TT
+     - FF
+   * - ``kauai_dpd``, ``core_clk``
+     - 258.9 to 313.4
+     - 198.3 to 237.6
+     - 164.2 to 202.7
+   * - ``kauai_dpd``, ``obs_clk``
+     - 76.8 to 90.2
+     - 59.6 to 71.4
+     - 49.8 to 61.2
+   * - ``kauai_dpd``, ``apb_clk``
+     - 279.4 to 296.6
+     - 235.5 to 249.8
+     - 210.6 to 223.6
+   * - ``dpd_lane``, ``core_clk``
+     - 91.0 to 107.4
+     - 68.4 to 80.9
+     - 55.3 to 66.0
+   * - ``dpd_lane``, ``lane_clk``
+     - 179.2 to 204.4
+     - 134.9 to 156.6
+     - 109.0 to 128.9
+
+Port budgets
+============
+
+Each port's delay in the SDC counts from the mean clock arrival at the registers that
+the port meets in that level, as sign-off measures a port budget. The mean leaves
+hardened blocks and SRAMs out, so at the top it is taken over the top's own registers.
+An input budget says that data reaches the pin between the reference and the reference
+plus the budget, both after the clock edge at the block's clock pin. An output budget is
+the time that the outside keeps for itself before the next edge.
+
+.. list-table:: Budgets of ``kauai_dpd`` and their reference, run 12, ps
+   :header-rows: 1
+   :widths: 28 16 26 10 10 10
+
+   * - Ports
+     - Budget, min and max
+     - Counted from
+     - SS
+     - TT
+     - FF
+   * - ``host_symK``, ``host_validK``
+     - input 0, 425 ps
+     - mean core_clk arrival at the top's registers
+     - 307.3
+     - 233.6
+     - 192.6
+   * - ``dac_codeK``
+     - output 0, 375 ps
+     - the ``lane_clkK`` pin
+     - 0
+     - 0
+     - 0
+   * - ``mon_data``, ``mon_valid``
+     - input 0, 940 ps
+     - mean obs_clk arrival
+     - 110.5
+     - 81.1
+     - 65.1
+   * - ``apb_p*`` inputs and outputs
+     - 0, 5 ns
+     - mean apb_clk arrival
+     - 309.3
+     - 254.6
+     - 224.8
+   * - ``scan_in[18:0]``, ``scan_out[15:0]`` (``func``)
+     - 0, 370 ps
+     - mean core_clk arrival
+     - 307.3
+     - 233.6
+     - 192.6
+   * - ``scan_out[18:16]`` (``func``)
+     - output 0, 100 ps
+     - mean core_clk arrival
+     - 307.3
+     - 233.6
+     - 192.6
+   * - ``scan_in[19]``, ``scan_out[19]`` (``func``)
+     - 0, 5 ns
+     - mean apb_clk arrival
+     - 309.3
+     - 254.6
+     - 224.8
+   * - every data pin (``shift``)
+     - 0, 4 ns
+     - mean tester clock arrival
+     - 291.7
+     - 226.1
+     - 189.7
+
+The reset ports have no budget. Each is bounded by one period of its clock to its own
+reset synchronizer and has no hold check, so the chip may drive it from any clock or
+none, as long as it does not glitch. ``lane_rst_nK`` gets half of the lane_clk period
+(470.6 ps) to the lane's pin, and the lane bounds the rest.
+
+Two ports need more than the budget:
+
+- Host words. The host SerDes must launch each word so that it reaches the pins between
+  307 and 732 ps after the core_clk edge at the block's pin at SS (234 to 659 at TT, 193
+  to 618 at FF). The host registers sit inside the lanes, whose core_clk registers
+  arrive at 253.5 to 307.5 ps at SS. The lanes meet hold at their own registers, and the
+  top puts no hold buffer on the host paths.
+- DAC codes. No lane_clk register sits in the top, so the 375 ps count from the
+  lane_clkK pin and include the lane's whole insertion. At the pins the codes change
+  between 378 and 452 ps after the lane_clk edge at SS (273 to 323 at TT, 212 to 252 at
+  FF), from sign-off's worst setup and hold paths. The DAC slice may therefore need up
+  to 375 ps of setup and no hold, both against lane_clkK at the block's pin. In practice
+  the window leaves it about 212 ps at FF for its own clock latency and hold.
+
+Timing
+======
+
+Sign-off times both modes of each level at SS, TT and FF with extracted parasitics and
+5% OCV. The top reads the lanes by their Liberty views. The flat run, the project's own
+check, ties both levels together with each lane's own netlist, extraction and
+exceptions, and times setup at SS and hold at all three corners.
+
+.. list-table:: Worst slack, run 12, ps
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level and mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``dpd_lane``, ``func``
+     - 18.2
+     - 117.5
+     - 165.2
+     - 14.9
+     - 8.3
+     - 5.1
+   * - ``dpd_lane``, ``shift``
+     - 2945.9
+     - 3413.2
+     - 3631.6
+     - 14.9
+     - 6.2
+     - 0.1
+   * - ``kauai_dpd``, ``func``
+     - 84.0
+     - 162.8
+     - 208.0
+     - 24.3
+     - 12.4
+     - 5.2
+   * - ``kauai_dpd``, ``shift``
+     - 3693.6
+     - 4201.0
+     - 4443.0
+     - 22.6
+     - 12.4
+     - -8.3
+   * - flat, ``func``
+     - -40.8
+     - not run
+     - not run
+     - 18.4
+     - 10.9
+     - 5.1
+   * - flat, ``shift``
+     - 3580.6
+     - not run
+     - not run
+     - 18.4
+     - 10.9
+     - -8.3
+
+The top's shift-mode hold at FF and the flat run's setup at SS are open (see Open
+items). Hold buffers take 1.17% of the lane's standard-cell area and 2.75% of the top's
+own, against 8% at each level.
+
+The lane's views
+----------------
+
+The lane is hardened once and placed four times, so the top knows it only through its
+views. They are written from the routed lane (``6_final.odb`` with its SPEF) by
+``flow/abstract.tcl``:
+
+- one Liberty view a corner, each in an openroad session of its own, because with
+  several corners loaded every view took the slow clock-to-output
+- from the lane's functional SDC with ``timing_view`` set, which drops the port driving
+  cells (a driver is counted into every arc, about 25 ps on a clock pin) and leaves
+  ``scan_en`` free, so that one set of views serves both modes of the top
+- with propagated clocks and zero source latency, so that the lane's insertion is in the
+  clock-tree arcs and the output arcs
+- the LEF from the SS session, with every routing layer up to M6 blocked over the
+  outline
+
+The top's views are written the same way, and the hand-off SDCs of both levels are
+resolved at each corner, so the chip needs none of the sign-off command's Tcl.
+
+The lane's own budgets follow from the top's. Its host inputs get the top's 425 ps plus
+100 ps for the north strip's port buffer and wire, its DAC outputs the top's 375 ps plus
+100 ps for the south strip, and the ports that meet top logic half of the period.
+
+.. list-table:: Budgets of ``dpd_lane`` and their reference, run 12, ps
+   :header-rows: 1
+   :widths: 32 16 22 10 10 10
+
+   * - Ports
+     - Budget, min and max
+     - Counted from
+     - SS
+     - TT
+     - FF
+   * - ``sym_in``, ``sym_valid``
+     - input 0, 525 ps
+     - mean core_clk arrival
+     - 109.9
+     - 81.0
+     - 64.8
+   * - ``cap_slot``, ``core_rst_n``, ``tload_*``, ``scan_in``
+     - input 0, 470.6 ps
+     - mean core_clk arrival
+     - 109.9
+     - 81.0
+     - 64.8
+   * - ``cap_window``, ``cap_valid``, ``status_overflow``, ``scan_out``
+     - output 0, 470.6 ps
+     - mean core_clk arrival
+     - 109.9
+     - 81.0
+     - 64.8
+   * - ``tload_ack``, ``status_underflow``
+     - output 0, 470.6 ps
+     - mean lane_clk arrival
+     - 220.4
+     - 161.5
+     - 128.9
+   * - ``dac_code``
+     - output 0, 475 ps
+     - mean lane_clk arrival
+     - 220.4
+     - 161.5
+     - 128.9
+   * - every data pin (``shift``)
+     - 0, 5 ns (``dac_code`` min -60 ps)
+     - mean tester clock arrival
+     - 185.8
+     - 136.3
+     - 108.9
+
+The DAC pins hold 60 ps longer in shift because the top times them against its own
+registers, which the tester clock reaches later than the lanes' lane_clk registers.
+Their hold buffers then sit in the lane, whose 8% share is far larger in area than the
+top's.
 
 Resets
 ======
 
-Every reset port is asynchronous and active low, and every domain resets
-synchronously behind a two-flop synchronizer. Each clock must therefore run while its
-reset is low, and core_clk and lane_clkN must both run while either core_rst_n or
-lane_rst_nN is low. At power-up all resets are asserted together with the clocks
-running and may be released in any order. The minimum lengths are in the Kauai-DPD
-interface, Resets.
+Every reset port is asynchronous and active low, and passes through a two-flop
+synchronizer of its own clock. The rules for the chip's reset controller are these:
+
+- Each clock must run while its reset is low, and both core_clk and lane_clkN while
+  either ``core_rst_n`` or ``lane_rst_nN`` is low, because the FIFO's reset hand-over
+  uses both.
+- At power-up all resets are asserted together with the clocks running, and they may be
+  released in any order.
+- Each reset must stay low for its minimum length, given in cycles of its own clock in
+  the Kauai-DPD interface, Resets: 48 core_clk, 16 lane_clk, 8 obs_clk and 4 apb_clk
+  cycles (45.2, 15.1, 15.1 and 40 ns at the nominal frequencies). Holding all of them
+  low for 46 ns meets every one.
+- A reset port must not glitch, since it is timed only as a bounded crossing.
+
+After each reset firmware must do the following:
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +609,9 @@ interface, Resets.
    * - Reset
      - After it, firmware must
    * - ``core_rst_n``
-     - wait until STATUS.busy falls (the core clears the master tables first), write
-       the master entries back from its own copy and recalibrate all lanes. The lane
-       tables are kept, and a PUSH before the write-back would load zeros into them.
+     - wait until STATUS.busy falls (the core clears the master tables first), write the
+       master entries back from its own copy and recalibrate all lanes. The lane tables
+       are kept, and a PUSH before the write-back would load zeros into them.
    * - ``lane_rst_nN``
      - load the lane's level map, push its table and recalibrate it
    * - ``obs_rst_n``
@@ -80,26 +619,26 @@ interface, Resets.
    * - ``apb_rst_n``
      - write STEP, CAP_SLOT, MSEL and the four ALIGN registers again
 
-The capture and obs SRAMs are never cleared and hold undefined data after power-up
-until a capture writes them.
+The capture and obs SRAMs are never cleared and hold undefined data after power-up until
+a capture writes them.
 
 Firmware sequence
 =================
 
-A command is started by a CMD write and runs until STATUS.busy falls. A CMD write
-while busy gets PSLVERR, so firmware polls busy between commands. STATUS.aborted
-after a command means a core reset cut it off.
+A command is started by a CMD write and runs until STATUS.busy falls. A CMD write while
+busy gets PSLVERR, so firmware polls busy between commands. STATUS.aborted after a
+command means a core reset cut it off.
 
 Bring-up:
 
 #. Wait until STATUS.busy is 0, then read ID and take ``SEGMENTS`` from it.
-#. Load each lane's level map with four LOAD commands (``addr`` 0xC0 to 0xC3,
-   ``data`` the level of symbols 0 to 3).
+#. Load each lane's level map with four LOAD commands (``addr`` 0xC0 to 0xC3, ``data``
+   the level of symbols 0 to 3).
 #. The master entries start at 0. To start from a stored table, set MSEL to each
    existing segment in turn and write its 64 entries for the lane. Then PUSH the lane.
-#. Calibrate each lane. Switch the monitor to the lane, CAPTURE in both
-   ``cap_phase`` values, read the capture and obs windows, find ``align_offset`` and
-   ``cap_phase`` by correlation and write them to the lane's ALIGN register.
+#. Calibrate each lane. Switch the monitor to the lane, CAPTURE in both ``cap_phase``
+   values, read the capture and obs windows, find ``align_offset`` and ``cap_phase`` by
+   correlation and write them to the lane's ALIGN register.
 
 Adaptation, one lane at a time:
 
@@ -123,47 +662,277 @@ Adaptation, one lane at a time:
    * - ``cap_error``
      - the obs side lost its alignment, so recalibrate all lanes
 
-Captures and batches run while the lanes carry traffic. Codes during a push mix old
-and new entries for about 1,500 core cycles.
+Captures and batches run while the lanes carry traffic. Codes during a push mix old and
+new entries for about 1,500 core cycles.
 
-Power, pins and scan
-====================
+Power and IR drop
+=================
 
-- The top's mesh is on M8 and M9. Its IR figure rests on the bump array that its
-  sign-off configuration models (``power.sources``), so the chip's bumps over the
-  block must be at least as dense.
-- Pins are placed by interface: host and core_clk north, DAC codes and lane clocks
-  and resets south under each lane, monitor west, APB and scan east. Every port
-  expects a driver no weaker than ``BUFx4_ASAP7_75t_R`` and a load of 5 fF.
-- ``scan_en`` must be 0 in functional mode. The 20 chains (``[4N+3:4N]`` lane N,
-  ``[19:16]`` top) shift at 100 MHz with every clock pin on the tester clock.
+Power is sign-off's figure for the workload run at TT. At the top it is averaged over
+the window in which all four lanes stream while one lane is captured and adapted.
+Activity comes from a simulation without cell delays, so glitch power is left out, and
+SRAM power is an estimate (see What the views leave out).
+
+.. list-table:: Power at the workload, run 12, mW
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - total
+     - sequential
+     - combinational
+     - clock
+     - macros
+     - leakage
+   * - ``dpd_lane``
+     - 15.69
+     - 4.80
+     - 8.16
+     - 2.73
+     - 0.00
+     - 0.04
+   * - ``kauai_dpd``
+     - 85.75
+     - 0.80
+     - 1.64
+     - 0.99
+     - 82.34
+     - 0.79
+
+Sequential, combinational, clock and macros add up to the total, and leakage is a part
+of it. The lane's figure comes from the workload run of the lane's own bench, averaged
+over the whole 4.5 us run. The top's total is the whole block. Its macros are the four
+lanes at 15.69 mW each from the lane's own run (62.76 mW) and the six SRAMs (19.58 mW),
+which sign-off takes at their Liberty power plus the specification's figure for IR
+analysis (2.0 mW for each 64x64, 2.5 mW for the 128x64 and 1.5 mW for the 256x32). The
+top's own cells draw 3.42 mW.
+
+The static IR limit of 3% per rail (21 mV at 0.70 V) is shared between the levels,
+because a lane cell sees the top's drop at the lane's pins plus the lane's own. The lane
+is analysed with ideal supplies on its M6 pins, and the top with ideal supplies at the
+bump points below and each lane's current drawn at its M6 pins.
+
+.. list-table:: Static IR drop, run 12
+   :header-rows: 1
+   :widths: 16 22 31 31
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - ``dpd_lane``
+     - 1.0% (7 mV)
+     - 0.25% (1.8 mV)
+     - 0.26% (1.8 mV)
+   * - ``kauai_dpd``
+     - 2.0% (14 mV)
+     - 1.36% (9.5 mV)
+     - 1.30% (9.1 mV)
+
+Both levels are inside their shares. The worst drops of the two levels add up to 1.61%
+on VDD and 1.57% on VSS, inside the 3%, although their worst points are not in the same
+place. The top's worst VDD point is a clock buffer of the adaptation engine in the
+tower, and its worst VSS point a wire at the tower's east side.
+
+The top's analysis assumes this bump pattern, which ``flow/bumps.py`` writes into
+``signoff/kauai_dpd.power.toml`` from the top's grid, with ``BUMP_PITCH`` and
+``BUMP_SIZE`` from ``flow/kauai_dpd.mk``:
+
+- 16 um supply bumps, each sitting on an M9 strap of its own rail
+- each rail on a 50 um grid: every other strap of the rail, so VDD at x = 18.4 + 50k and
+  VSS at x = 5.9 + 50k um (k = 0 to 6)
+- rows 50 um apart for each rail, the rails staggered by 25 um and the rows centred on
+  the die, so VDD rows at y = 19, 69 and 119 um and VSS rows at y = 44, 94 and 144 um
+- 21 bumps a rail, each feeding its strap at three points 6 um apart
+
+The chip's bumps over the block, or its own connection to the M9 straps, must be at
+least this dense and this close to every part of the block. A sparser pattern raises the
+top's drop, which leaves the lanes less than their 1%.
+
+Scan
+====
+
+Every flop is a scan flop, and the block has 20 chains. Each lane's four chains have
+their ports on the north edge above the lane, and the top's four chains and ``scan_en``
+on the east edge. Each chain stays in one clock domain, so no chain needed a lockup
+latch in run 12. The stitching script puts a ``DLLx1`` latch wherever a chain changes
+clock tree, and ``scan_chains.txt`` of each level counts them. Polarity is the relation
+of ``scan_out`` to what was shifted in, as the scan flush found it.
+
+.. list-table:: Chains, run 12
+   :header-rows: 1
+   :widths: 26 20 16 14 24
+
+   * - Ports
+     - Domain
+     - Flops
+     - Lockups
+     - Polarity
+   * - ``scan_in[4K]`` to ``scan_out[4K]``
+     - lane_clkK
+     - 709
+     - 0
+     - inverted
+   * - ``[4K+1]``
+     - lane_clkK
+     - 708
+     - 0
+     - same
+   * - ``[4K+2]``
+     - lane_clkK
+     - 709
+     - 0
+     - inverted
+   * - ``[4K+3]``
+     - core_clk, in lane K
+     - 967
+     - 0
+     - inverted
+   * - ``[16]``
+     - core_clk, top
+     - 302
+     - 0
+     - same
+   * - ``[17]``
+     - core_clk, top
+     - 303
+     - 0
+     - inverted
+   * - ``[18]``
+     - obs_clk
+     - 72
+     - 0
+     - same
+   * - ``[19]``
+     - apb_clk
+     - 206
+     - 0
+     - same
+
+The four lanes are copies, so K = 0 to 3 gives chains 0 to 15 with the same lengths. The
+longest chain sets the shift length of a pattern, 967 cycles. Chain 19 holds the apb_clk
+registers alone, since apb_clk has no common period with the other clocks, and its ports
+are timed on apb_clk in ``func``.
+
+Shift mode (``constraints/kauai_dpd_shift.sdc``) assumes this tester timing:
+
+- One 100 MHz tester clock drives all seven clock pins together. It is timed as one
+  clock with 300 ps of setup and 10 ps of hold uncertainty.
+- ``scan_en`` is high for the whole shift and is timed as a tester pin, not held by case
+  analysis. It also opens every clock gate through its ``SE`` pin.
+- The tester changes every data input, ``scan_in`` and ``scan_en`` included, no earlier
+  than the reference after a clock edge and no later than 4 ns after the reference. It
+  strobes the outputs within the last 4 ns before the reference of the next edge. The
+  reference is the mean tester clock arrival at the top's registers, as the table of
+  port budgets gives it.
+- The resets are held still, high, during the shift.
+
+The lane's own shift SDC leaves 5 ns outside its pins, which covers the tester's 4 ns
+with the top's port buffers. Hold in shift is repaired by its own ECO round under these
+constraints.
+
+``scan_en`` must be 0 in functional operation. No capture mode is constrained. Setup of
+every ``D`` pin is timed at 100 MHz in shift, but the first stages of the synchronizers
+fed from registers and the registers that read the FIFO words have no hold check in
+either mode, so a pattern generator should mask what they capture. The scan flush holds
+every ``D`` pin unknown and still passes every chain.
+
+What the views leave out
+========================
+
+- The LEFs carry no antenna data (no gate or diffusion area on any pin), and the kit has
+  no antenna rules, so sign-off's antenna check had nothing to judge. A chip flow with
+  antenna rules of its own must make its own assumption for the block's pins.
+- The LEFs block every layer over the whole outline (M1 to M9 at the top, M1 to M6 in
+  the lane), so nothing may be routed across the block.
+- The kit's SRAMs have a typical Liberty view only. Every corner times them from that
+  view with 10% derate, twice the cells' 5%, so every path through an SRAM, and every
+  arc of the top's views that passes one, is an estimate. Their power is the Liberty's
+  clock-pin energy plus the specification's figure.
+- The kit's SRAMs have no layout, so they are empty cells in the GDS. DRC and LVS took
+  them as their LEF pins, and LVS traced metal to cell pins without extracting devices,
+  since the kit has no LVS deck.
+- The Liberty views of both levels have no ``max_transition`` or ``max_capacitance`` on
+  any pin, and no power data. Inputs are meant to be driven at least as strongly as
+  ``BUFx4_ASAP7_75t_R``, inside the kit's 320 ps slew limit.
+- The Liberty views have no driver on their inputs, so the chip's own driver adds its
+  delay to every arc. The SDCs name ``BUFx4_ASAP7_75t_R``.
+- The kit has one extraction rule set, so the SPEF of all three corners is one
+  extraction, and wire RC does not move with the corner.
+- The netlists (``6_final.v``) have no supply pins.
+
+Open items
+==========
+
+Run 12 ended SIGNOFF PASS for the lane and SIGNOFF FAIL for the top, so the block is not
+signed off. The top failed on two checks, which stand in ``signoff/pending`` with their
+figures:
+
+- Hold in shift mode at FF, -8.3 ps, with 20 endpoints and 85.2 ps in all at the top and
+  36 endpoints and 99.8 ps in the flat run. The worst ten that the reports list are
+  paths from the held access read data (``acc_rdata``) into the APB read-data registers
+  (``apb_prdata``), a crossing that has no hold check in ``func``. While ``scan_en`` is
+  high these ``D`` pins carry nothing, as the first stages of the synchronizers do, so
+  the shift itself is not at risk, but the check fails as the constraints stand.
+- Slew at SS, 7 pins over the 320 ps limit, the worst at 364.4 ps (``place2394/A``), and
+  one pin at TT at 322.2 ps (``wire2750/A``).
+
+The flat run also reports -40.8 ps of setup at SS into the FIFO core-reset synchronizers
+of lanes 2 and 3. The top's sign-off meets this crossing at the lanes' pins, 407 ps
+against its bound of half a lane_clk period (470.6 ps), and the lane's own part of the
+path is 86 ps against the lane's half. In the flat netlist the top's bound ends at the
+synchronizer inside the lane, so the whole path of 493 ps is held to the top's half
+alone. We read it as a miss of how the flat check joins the two levels' bounds, not of
+the design, but it stays open until the check holds the top's bound at the lane's pin.
+
+These figures rest on weaker ground than the rest, and the chip should keep margin on
+them:
+
+- the lane_clk insertion, where the lane's own check and the flat run differ by about 33
+  ps for a cause we have not traced
+- every path and power figure that touches an SRAM, since the SRAMs have only a typical
+  view
+- the block's power, whose lanes are counted at the figure of the lane's own bench,
+  since the top's workload does not measure them
+- DRC, which the deck ran on a sample of windows (36 of 105 in the lane, 113 of 561 at
+  the top), leaving out the markers in the rule classes that stock blocks break too
+- capture-mode timing, which no constraint covers
 
 Hand-off views
 ==============
 
-The Makefile builds all views from a clean checkout, for the lane and for the top.
+``make handoff`` builds every view of both levels from the final databases into
+``build/handoff``, and rebuilds a database that is missing or stale first. Each level
+has a folder of its own with a MANIFEST, which lists every file with what it is, the
+make target that built it, its source and its sha256, and heads with the database's
+sha256 and the checkout. ``build/handoff/MANIFEST`` lists the files of both levels
+together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
-   * - View
+   * - File in ``build/handoff/LEVEL/``
      - Content
-   * - GDS
-     - final layout of ``dpd_lane`` and ``kauai_dpd``
-   * - LEF
-     - abstracts of both levels
-   * - Liberty
-     - timing views of both levels at SS, TT and FF, written one corner a session
-       and without the port driving cell
-   * - netlist
-     - final Verilog netlist of both levels, with scan
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints for ``func`` and ``shift``
-   * - timing reports
-     - setup and hold at SS, TT and FF in both modes, and the clock latencies at the
-       port registers
-   * - hold-buffer area
-     - hold-buffer area and share at each level
+   * - ``LEVEL.gds``
+     - final layout with the kit's cells merged and the SRAMs as empty cells
+   * - ``LEVEL.lef``
+     - abstract, written in the SS session
+   * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - Liberty timing views, one session a corner, without port drivers and with
+       ``scan_en`` free
+   * - ``LEVEL.v``
+     - final netlist with the scan chains, without supply pins
+   * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - parasitics of the one extraction, under each corner's name
+   * - ``LEVEL_func_SS.sdc`` and the other five
+     - self-contained SDC of each mode and corner, written from the signed-off
+       constraints with the port delays resolved on that corner's clock arrivals
+   * - ``cell_checks.txt``
+     - hold-buffer share against 8%, SLVT share and utilization
+
+``build/handoff/timing/timing.rst`` holds setup at SS and hold at SS, TT and FF in both
+modes for each level and for the flat run, and ``build/handoff/hold_buffers.txt`` the
+hold-buffer share of each level. ``make timing-excerpts`` renews the timing tables
+alone. Run 12 did not include ``make handoff``, so the views named in these notes were
+read from its build tree (``build/LEVEL/``), from which the hand-off copies them.

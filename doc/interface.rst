@@ -152,13 +152,13 @@ Top ports
      - 20
      - in
      - scan_clk
-     - east
+     - north above lane K for ``[4K+3:4K]``, east for ``[19:16]``
      - chain inputs, ``[4K+3:4K]`` lane K, ``[19:16]`` top
    * - ``scan_out``
      - 20
      - out
      - scan_clk
-     - east
+     - as ``scan_in``
      - chain outputs, same order
 
 Lane ports

@@ -316,6 +316,35 @@ Scan and clock gating
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper with
   ``SE`` on ``scan_en``. Each ``corr_table``, the ``level_map`` and the
   ``lms_engine`` have a gate, which is also open during reset.
+- Every SRAM clock pin has a gate of its own in its SRAM wrapper (eleven gates). A
+  latch gate needs its enable about 60 ps before its own clock pin, which is ahead
+  of the SRAM's, so each enable is a register beside the gate, set one cycle before
+  the first access and cleared one cycle after the last.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 70
+
+     * - Clock pin
+       - Open while
+     * - master table k, ``rclk``
+       - a batch or a push of lane k, an indirect read of table k
+     * - master table k, ``wclk``
+       - a batch of lane k, an indirect write of table k, the clear after a core
+         reset (open in reset)
+     * - capture 256x32, ``clk``
+       - a capture or a batch command, an indirect access
+     * - obs 128x64, ``wclk`` (obs_clk)
+       - each sample taken, to one cycle after the last write
+     * - obs 128x64, ``rclk``
+       - a batch command, an indirect read
+
+  The SRAM enables still select the access cycles, so no access moves and the LMS
+  loop is unchanged.
+- The SRAM port muxes select on ``core_busy``, which is high exactly while a command
+  is active, and on a registered table lane. A decode of the command state there put
+  the state flops ahead of every port mux with a fanout of 82. The write field mask,
+  whose bits drive 80 pins each, is decoded one cycle ahead into a register.
 - The lane's Liberty views leave ``scan_en`` free, so one set serves both modes at
   the top.
 - In ``shift`` every register loads its ``SI`` pin, so the ``D`` pins of the
@@ -323,9 +352,16 @@ Scan and clock gating
   hold checks are left out there as in ``func``, and the scan flush holds every
   ``D`` pin unknown to show that no chain depends on one. Paths from ports keep both
   checks, since the port budgets bind them.
-- Hold in ``shift`` is repaired by a second ECO round that reads the shift SDC on
-  the first round's extraction. It reaches the lane's port-fed crossings and the
-  ``scan_en`` pins, which ``func`` never times.
+- Hold in ``shift`` is repaired by the first of two ECO rounds, which reads the
+  shift SDC. It reaches the lane's port-fed crossings and the ``scan_en`` pins,
+  which ``func`` never times. A reset port's net that feeds only its own
+  synchronizer may be buffered there. Every other input port's net is left alone,
+  so that hold buffers go on the branches that need them.
+- Each ECO round loads SS, TT and FF together, so that hold repair at FF sees setup
+  at SS, and reads the extracted wires before the SDC, since the SDC measures the
+  mean clock arrival for its port budgets while it is read. The result is then
+  timed one corner a session, as sign-off times it, and ``make eco-agreement``
+  compares the worst ten setup and hold paths of each level with sign-off's.
 
 Alignment
 =========
@@ -410,9 +446,13 @@ Pins
      - ``apb_*``, ``apb_clk``, ``apb_rst_n``
      - 83
      - east
-   * - scan
-     - ``scan_en``, ``scan_in`` [19:0], ``scan_out`` [19:0]
-     - 41
+   * - scan, lanes
+     - ``scan_in`` [15:0], ``scan_out`` [15:0]
+     - 32
+     - north, above each lane's own scan pins (``[4K+3:4K]`` over lane K)
+   * - scan, top
+     - ``scan_en``, ``scan_in`` [19:16], ``scan_out`` [19:16]
+     - 9
      - east
 
 The densest edge is the south edge of a lane, with 202 pins across the lane's width.
@@ -429,8 +469,14 @@ Routing and power
 - The top's IR analysis draws each lane's current at that lane's M6 supply pins.
   Every macro is given a power. The lane's comes from its own workload run, and the
   SRAMs take 2.0 mW per 64x64, 2.5 mW for the 128x64 and 1.5 mW for the 256x32.
-  Note that sign-off adds these figures to the SRAM Liberty's own power (5.84 mW
-  for a 64x64 at the workload), so it draws 7.84 mW from each master-table SRAM.
+  Sign-off adds these to what the SRAM Liberty states, which is clock-pin energy
+  only (1.345 pJ an edge of each clock pin, about 2.86 mW for a pin that runs every
+  cycle). That part is the design's own clock power, so every SRAM clock pin is
+  gated (see Scan and clock gating).
+- The SRAMs' M4 supply rails run across the 8.4 um macros, and the top's 5.4 um M5
+  pitch met each rail only once or twice. The SRAM macro grid therefore has M5
+  straps of its own at 1.08 um, tied to M6, which is where run 11's drop map put the
+  worst drop of both rails.
 - Each rail's bumps sit on every other M9 strap of that rail, 50 um apart, with the
   rows centred on the die. M7 has the pitch of M6 (5.4 um), because the SRAM tower
   draws most of the top's current through few M7 straps.
@@ -453,9 +499,12 @@ Clock trees
   budgets), and with 80 ps of skew the rest of the lane follows.
 - ``obs_clk`` and ``apb_clk`` stay within 350 ps and 80 ps of skew. They have few
   sinks, all in the tower and the east strip.
-- SRAM clock pins are taken off the macro tree before clock tree synthesis and hung
-  on the register tree afterwards, each SRAM through a clock buffer of its own fed
-  from the net above its nearest register leaf, so SRAM and flop latencies match.
+- SRAM clock gates are taken off the macro tree before clock tree synthesis and
+  hung on the register tree afterwards. Each gate stands beside its SRAM clock pin,
+  in the place of a clock buffer, fed from the net above its nearest register leaf,
+  so the gate's delay stands in for the leaf buffer's and SRAM and flop latencies
+  match. The clock check lists every SRAM clock pin against the registers that
+  launch into it, at SS, TT and FF.
   Tapping them 40 ps early, as first planned for hold, was dropped: the write mask
   path into the master tables has no setup margin to give (runs/09_top_clock_tree.rst),
   and a shared leaf net with six 25 fF clock pins ran 100 ps late.
@@ -534,6 +583,31 @@ specification's 124,000. We correct the planned size to about 37,000 cells per l
 and about 5,200 of the top's own, because nothing is cut or padded to reach a size.
 The top's figures above were taken at ``SEGMENTS`` = 3, and the engine and push
 logic change little at 2.
+
+The locked ``cells`` figure of each level is the ceiling of the synthesis size check,
+set at twice that level's estimate (56,000 and 24,000), and not a planned size. The
+specification's estimates stand against the built design as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Item
+     - Estimate
+     - Synthesized (run 12)
+     - Routed (run 12)
+   * - lane cells
+     - 28,000
+     - 36,849
+     - 34,478 without fill and taps
+   * - top cells (own)
+     - 12,000
+     - 5,278
+     - 7,105
+   * - block cells
+     - 124,000
+     - about 152,700
+     - 145,017
 
 Lane and die
 ------------

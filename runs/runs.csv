@@ -24,3 +24,5 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 17,kauai_dpd,2,detailed route and ECO,7076,942,49.9,0.2,0,5.4,0,0,12.1,1429,10_first_signoff.rst
 18,dpd_lane,2,detailed route and two ECO rounds,34476,4137,48.2,18.2,0,0.1,0,0,10.2,,11_shift_mode_and_power_grid.rst
 19,kauai_dpd,2,detailed route and two ECO rounds,6977,937,49.9,-5.4,-58.9,-15.4,0,0,12.2,,11_shift_mode_and_power_grid.rst
+20,dpd_lane,2,clean make signoff: detailed route and ECO at three corners,34478,4137,48.2,18.2,0,0.1,0,0,10.2,3316,12_closure.rst
+21,kauai_dpd,2,clean make signoff: detailed route and ECO at three corners,7105,945,51.0,84.0,0,-8.3,0,0,8.9,2248,12_closure.rst

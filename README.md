@@ -6,77 +6,115 @@ in flops to a four-entry level map. The top level adapts the tables by LMS from 
 rounded values down to the lanes. One lane partition (`dpd_lane`) is placed four times inside the top
 (`kauai_dpd`), with six SRAMs in a west tower.
 
-![kauai_dpd routed](runs/11_kauai_dpd_final.png)
+![kauai_dpd routed](runs/12_kauai_dpd_final.png)
 
-The routed top (runs/11_shift_mode_and_power_grid.rst, fill left out): the four lanes (hatched) between their
-host pins in the north strip and their DAC pins in the south strip, and the SRAM tower with the top's own logic
-in the west.
+The routed top of run 12 (runs/12_closure.rst, fill left out): the four lanes (hatched) between their host pins
+in the north strip and their DAC pins in the south strip, and the SRAM tower with the top's own logic in the west.
+
+**The design is not signed off.** In run 12 the lane's sign-off ends SIGNOFF PASS and the top's SIGNOFF FAIL on
+two items (shift-mode hold at FF and slew), which stand in signoff/pending; flat timing misses one more path.
 
 ## Targets and results
 
-Routed figures are from run 11, a rebuild of both levels by `make signoff` in a fresh clone (flow at commit
-34c4043, sign-off records at commit de28787, runs/11_shift_mode_and_power_grid.rst), with the sign-off figures
-in runs/signoff.csv. Synthesis figures are from runs/01_first_synthesis.rst.
+Every routed figure is from run 12, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit a35ad28 with build/ starting empty (runs/12_closure.rst). The sign-off figures are in runs/signoff.csv.
+Later commits changed documents and added bench steps only.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput, codes per lane_clk cycle (4 lanes) | 100 | 100.00 | sign-off bench, `+test=workload` |
+| throughput, codes per lane_clk cycle (4 lanes) | 100 | 100.00 | sign-off bench, `+test=workload`, run 12 |
 | lane latency, FIFO read to DAC pin | at most 7 lane_clk | 6 | bench, all runs |
 | LMS loop | at most 4 core_clk | 4 by the engine pipeline (read r, write r+3, visible r+4); batches equal the sequential model | bench `+test=lms` |
-| cells per lane | about 28,000 | 36,849 synthesized at SEGMENTS = 2, 34,476 routed without fill and taps | runs/01, cell checks, run 11 |
-| top's own cells | about 12,000 | 5,178 synthesized, 6,977 routed | runs/01, cell checks, run 11 |
-| whole block | about 124,000 | 144,881 routed cells | cell checks, run 11 |
-| outline | 2:1 | die 326.16 x 163.08 um (53,190 um2), lane 63.07 x 143.64 um (9,060 um2) | run 11 |
-| lane utilization | 50% start | 49.4% floorplan, 48.2% routed | cell checks, run 11 |
-| top utilization | 52% start | 52.8% of its logic band at floorplan, 49.9% routed | cell checks, run 11 |
-| setup at SS, extracted, 5% OCV | met | lane +18.2 ps; top -5.4 ps at the master-table SRAM write data: missed; flat -5.4 ps | sign-off and flat timing, run 11 |
-| hold at SS, TT, FF, functional mode | met | lane and top met; flat +15.4, +10.9, +5.1 ps | sign-off and flat timing, run 11 |
-| hold in shift mode | met | lane +0.1 ps; top -15.4 ps at the core reset synchronizer: missed; flat -15.4, -1.4, -1.3 ps (that one endpoint) | sign-off and flat timing, run 11 |
-| clock insertion at SS | core_clk, lane_clkN 595 ps; obs_clk, apb_clk 350 ps | core_clk 337 ps, lane_clkN 196 ps, obs_clk 124 ps, apb_clk 293 ps | clock check, run 11 |
-| skew at SS | 80 ps a domain and level, core_clk 60 ps | top core_clk 47.2 ps, lanes 10.5 ps; lane_clk 17.4 ps | clock check, run 11 |
-| core_clk skew across levels | 100 ps | 78.3 ps SS, 67.7 ps TT, 61.0 ps FF | clock check, run 11 |
-| hold buffers | under 8% of cell area, each level | lane 1.17%, top 2.11% | cell checks, run 11 |
-| SLVT share | at most 28% of cells | lane 10.19%, top 12.24%, block 10.29% | cell checks, run 11 |
-| static IR drop | lane 1%, top 2% | lane 0.24%; top VDD 3.82%, VSS 3.22% with sign-off's SRAM power: missed | sign-off, run 11 |
-| DRC, LVS, routing | clean | clean at both levels | sign-off, run 11 |
-| power, workload at TT | reported | lane 7.44 mW, block 74.15 mW | sign-off, run 11 |
-| coverage of lines and branches | 90% | 97.5% lines, 95.9% branches | sign-off coverage, in CI |
-| mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 18 of 20; lane's own draw 25 of 30: missed | sign-off, run 11 |
+| cells per lane | about 28,000 | 36,849 synthesized at SEGMENTS = 2, 34,478 routed without fill and taps | cell checks, run 12 |
+| top's own cells | about 12,000 | 5,278 synthesized, 7,105 routed | cell checks, run 12 |
+| whole block | about 124,000 | 145,017 routed cells | cell checks, run 12 |
+| outline | 2:1 | die 326.16 x 163.08 um (53,190 um2), lane 63.07 x 143.64 um (9,060 um2); goals 53,191 and 9,060 met | sign-off goals, run 12 |
+| lane utilization | 50% start | 49.4% floorplan, 48.2% routed | cell checks, run 12 |
+| top utilization | 52% start | 53.7% of its logic band at floorplan, 51.0% routed | cell checks, run 12 |
+| setup at SS, extracted, 5% OCV | met | lane +18.2 ps; top +84.0 ps; flat -40.8 ps into lanes 2 and 3's core reset synchronizer: missed | sign-off and flat timing, run 12 |
+| hold at SS, TT, FF, functional mode | met | lane +14.9, +8.3, +5.1 ps; top +24.3, +12.4, +5.2 ps; flat +18.4, +10.9, +5.1 ps | sign-off and flat timing, run 12 |
+| hold in shift mode | met | lane +14.9, +6.2, +0.1 ps; top +22.6, +12.4, -8.3 ps at FF (apb_prdata from acc_rdata): missed; flat -8.3 ps at FF | sign-off and flat timing, run 12 |
+| clock insertion at SS | core_clk, lane_clkN 595 ps; obs_clk, apb_clk 350 ps | core_clk 338.8 ps, lane_clkN 195.8 ps, obs_clk 130.6 ps, apb_clk 312.6 ps | clock check, run 12 |
+| skew at SS | 80 ps a domain and level, core_clk 60 ps | top core_clk 46.0 ps, lanes 10.5 ps; lane_clk 17.4 ps | clock check, run 12 |
+| core_clk skew across levels | 100 ps | 85.3 ps SS, 67.0 ps TT, 63.7 ps FF | clock check, run 12 |
+| hold buffers | under 8% of cell area, each level | lane 1.17% (664 cells, 48.4 um2), top 2.75% (355 cells, 26.0 um2) | cell checks, run 12 |
+| SLVT share | at most 28% of cells | lane 10.19%, top 8.91%, block 10.13% | cell checks, run 12 |
+| static IR drop | lane 1%, top 2% | lane 0.26%; top VDD 1.36%, VSS 1.30% | sign-off, run 12 |
+| DRC, LVS, routing | clean | clean at both levels | sign-off, run 12 |
+| max slew | 320 ps | lane met; top 7 pins up to 364.4 ps on APB read data: missed | sign-off, run 12 |
+| power, workload at TT | reported | lane 15.69 mW; block 85.75 mW over the 2,450-cycle window | sign-off, run 12 |
+| coverage of lines and branches | 90% | top 97.6% lines, 96.1% branches; lane 100%, 95.2% | sign-off coverage, run 12 |
+| mutants caught | 85% of 30, 70% of 20 control | top 30 of 30, 18 of 20; lane 27 of 30, 19 of 20 | sign-off, run 12 |
 
 SEGMENTS is 2. The first synthesis at SEGMENTS = 3 gave 51,120 cells a lane and about 209,500 for the block,
 against about 152,600 at SEGMENTS = 2, so 2 comes nearest the specification's 124,000. The planned size was
 corrected to the synthesized one, since nothing is padded or cut to reach a size (doc/plan.rst, First synthesis).
+The locked `cells` figure of each level is the ceiling of the synthesis size check, twice that level's estimate.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 5ede3fb, the last change under rtl/. The routed runs of the first full pass
-called for no RTL change. The specification's utilization (lane 50%, top 52%, 2:1) gives a die of
-326.16 x 163.08 um (53,190 um2) with lanes of 63.07 x 143.64 um, which is the outline goal from here on.
+The RTL was frozen at commit 5ede3fb, and the outline goal (326.16 x 163.08 um, lane 63.07 x 143.64 um) joined
+the locked limits then. One RTL change was made after freeze, in commit bcc9c60. Run 11's sign-off power report
+gave every free-running SRAM clock pin about 2.86 mW of Liberty clock-pin energy, so the tower drew 43 of the
+top's 74 mW and the top's drop was 3.82% against 2%. Every SRAM clock pin now has its own clock gate with a
+registered enable, and the SRAM ports select on registered state. The outline did not change.
 
 ## Status
 
-Both levels reach GDS, and both full sign-off runs end SIGNOFF OPEN, so the design is not signed off. What is
-open stands in signoff/pending with its figure and cause:
+Run 12 rebuilt both levels in one uninterrupted `make signoff` from a clean checkout. The lane is signed off
+(SIGNOFF PASS, and PASS in its release run). The top is not: its sign-off run ends SIGNOFF FAIL on two items,
+and SIGNOFF OPEN once they are listed in signoff/pending with their figure and cause:
 
-- the top's functional setup, -5.4 ps into the write-data pins of one master-table SRAM, a path that has had
-  almost no margin since the SRAMs' clock tap was dropped;
-- the top's shift-mode hold from the core_rst_n port into its reset synchronizer, -15.4 ps at SS;
-- one slew pin of the top at 322.7 ps against 320 ps;
-- the top's IR drop (VDD 3.82%, VSS 3.22% against 2%). The locked SRAM power adds the specification's figures to
-  the SRAM Liberty's own power, so sign-off draws 7.84 mW from each master-table SRAM where the specification
-  says to take 2.0 mW. That limit misstates the specification, and the row stays open for that reason;
-- the lane's own mutant draw at 25 of 30. Three of its survivors show only at the lane's own ports, and the
-  top's bench may not reach inside the design;
-- the top's level check, open while the lane's run is open;
-- the locked plan of cells (56,000 and 24,000) against the specification's 28,000 and 12,000.
+- shift-mode hold at FF, -8.3 ps (20 endpoints) from acc_rdata into apb_prdata, a core_clk to apb_clk crossing
+  that one scan clock times in shift mode. The ECO's own detailed route re-routed the apb_clk trunk and added
+  17.2 ps to the APB registers' clock at FF after the hold repair, and nothing re-timed hold after it;
+- seven slew pins, up to 364.4 ps against 320 ps, on APB read-data nets that the placer buffered in the
+  channels between lanes, from where each hop runs down to the south strip and back.
+
+Flat timing also misses functional setup by 40.8 ps into the core reset synchronizer of lanes 2 and 3. Whether
+that is a lane bound which the top's view of the lane pin does not carry, or the flat check applying the top's
+budget at the lane pin to the synchronizer inside the lane, is not settled (the flat-timing row). The closure's other classes
+were met in run 12: the top's IR drop (1.36% against 2%, after the SRAM clock gates and the grid over the SRAMs),
+the power workload, the top's functional setup (+84.0 ps), run 11's shift-mode hold at the core reset
+synchronizer, the ECO's agreement with sign-off (240 rows within 0.01 ps), run 11's slew pin and the lane's
+mutant draw.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the lane and then on the top, and runs the
-project's own checks with their self-tests: flat timing, clock insertion and skew, hold-buffer and SLVT shares
-and utilization (flow/checks.mk), and the scan flush and four-state reset simulation (flow/gatesim.mk). Run 11
-ran it in a fresh clone with build/ starting empty. The clone was brought forward to newer commits five times
-during that run, and make was started again each time, keeping the stages whose inputs had not changed; so no
-single uninterrupted run of the final commit has been made. `make signoff SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv after a change that moves the main figures.
+project's own checks with their self-tests: flat timing, clock insertion and skew, the ECO's agreement with
+sign-off, hold-buffer and SLVT shares and utilization (flow/checks.mk), and the scan flush and four-state reset
+simulation (flow/gatesim.mk). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that
+moves the main figures.
+
+## Hand-off
+
+`make handoff` builds every view that chip integration takes into build/handoff/, one folder a level, from the
+final databases. Each rule depends on the stage that makes its source, so a missing or changed database is
+rebuilt first. Each folder has a MANIFEST that gives, for every file, what it is, the make target and database
+it was built from, and its sha256. Nothing generated is committed. doc/integration.rst is written for the chip
+team.
+
+| view | file in build/handoff/LEVEL/ | make target | built from |
+| --- | --- | --- | --- |
+| GDS | LEVEL.gds | build/LEVEL/6_final.gds | the final DEF with the kit's cell GDS (SRAM cells empty) |
+| LEF abstract | LEVEL.lef | build/LEVEL/LEVEL.lef | 6_final.odb |
+| Liberty at SS, TT and FF | LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib | build/LEVEL/LEVEL.lef | 6_final.odb and its SPEF, one corner a session, no driving cell, scan_en free |
+| netlist with scan | LEVEL.v | build/LEVEL/6_final.odb | the final stage |
+| SPEF | LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef | build/LEVEL/6_final.odb | one extraction, since the kit has one rule set |
+| SDC of both modes | LEVEL_func_SS.sdc to LEVEL_shift_FF.sdc | handoff | constraints/LEVEL_MODE.sdc read on 6_final.odb with the corner's Liberty and SPEF |
+| hold-buffer share | LEVEL/cell_checks.txt, hold_buffers.txt | LEVEL-cell-checks | 6_final.odb |
+| timing at three corners | timing/timing.rst | timing-excerpts | one session a level, mode and corner, and the flat timing run |
+
+The SDC in constraints/ sources the sign-off helper, whose port delays count from the register nearest the mean
+clock arrival. The hand-off SDC is therefore written by a session that has read it on the final layout, once a
+corner, because that register is not the same at every corner, and it stands alone (ps and fF). Timing figures
+at an SRAM pin rest on the SRAMs' typical-only view and are estimates, and so are the top's figures at a lane
+pin, which rest on the lane's Liberty view.
+
+## Release
+
+No release has been made: the top is not signed off. `signoff run --release` was run on run 12's build at
+both levels: the lane's release run gave SIGNOFF PASS (28 passed), the top's SIGNOFF FAIL on slack and
+electrical, the two items above. Release 1.0 waits for those.
 
 ## Tools
 
@@ -90,7 +128,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Only SIGNOFF PASS from `s
 make ci
 ```
 
-This is what `.ci/run` calls. It runs the model's own check, the bench on the RTL with coverage and mutants, the
-lane through global placement with the floorplan and scan check and `signoff run --early`, and the top's early
-sign-off on its synthesized netlist with the lane's placed views. `make kauai_dpd-gds` builds both levels to GDS
-into build/ (about 70 minutes on 8 threads), and `make signoff` adds the sign-off runs and the own checks.
+This is what `.ci/run` calls. It runs the model's own check, the bench of each level on the RTL with its
+coverage and mutants, the lane through global placement with the floorplan and scan check and
+`signoff run --early`, and the top's early sign-off on its synthesized netlist with the lane's placed views
+(about 15 to 23 minutes). `make kauai_dpd-gds` builds both levels to GDS into build/, and `make signoff` adds
+the sign-off runs and the own checks (about 2 hours 20 minutes on 8 threads in run 12).
