@@ -244,6 +244,21 @@ The slew pins are APB read-data and pslverr nets again (apb_prdata[*] from the t
 edge), buffered by the placer in the channels between lanes, as the layout picture shows. The slew limit on
 macro inputs cleared the table-load broadcast, but not these.
 
+Hand-off views
+--------------
+
+`make handoff` ran on run 12's build after make signoff and took about 16 minutes, most of it the six flat
+timing sessions, which it runs again. It wrote GDS, LEF, Liberty at SS, TT and FF, the netlist with scan, a
+SPEF a corner and a self-contained SDC a mode and corner for each level into build/handoff/, each level with
+its MANIFEST (source database, make target and sha256 of every file), and the hold-buffer shares::
+
+    dpd_lane   hold_buffer_share      pass  1.17% (664 cells named hold*, 48.41 of 4137.48 um2, under 8%)
+    kauai_dpd  hold_buffer_share      pass  2.75% (355 cells named hold*, 25.95 of 945.09 um2, under 8%)
+
+The MANIFESTs name the checkout as a35ad28-dirty: the run had rewritten runs/signoff.csv (--record), and the
+pending list had been copied in for the OPEN re-run. The timing tables at three corners, by level and flat, are
+in runs/12_timing.rst. The GDS, LEF and netlist copies were not checked again after copying.
+
 Not run or not checked
 ----------------------
 
