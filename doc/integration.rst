@@ -882,8 +882,8 @@ of lanes 2 and 3. The top's sign-off meets this crossing at the lanes' pins, 407
 against its bound of half a lane_clk period (470.6 ps), and the lane's own part of the
 path is 86 ps against the lane's half. In the flat netlist the top's bound ends at the
 synchronizer inside the lane, so the whole path of 493 ps is held to the top's half
-alone. We read it as a miss of how the flat check joins the two levels' bounds, not of
-the design, but it stays open until the check holds the top's bound at the lane's pin.
+alone, because the top SDC's bound names the lane_clk clocks rather than the lane pins.
+It stays open until that bound names ``u_lane*/core_rst_n``, as the table-load bound does.
 
 These figures rest on weaker ground than the rest, and the chip should keep margin on
 them:

@@ -235,10 +235,13 @@ Sign-off (runs/signoff.csv) and the own checks of run 12, against run 11:
 
 Flat timing found one path that neither level's own run reports: the synchronized core reset from the top into
 the core reset synchronizer of lanes 2 and 3 (u_fifo.u_core_rst_sync.stage1 D) arrives at 493.4 ps against a
-required 452.5 ps at SS. Which bound that is has not been settled. It may be the lane's own max_delay on that
-crossing, which the top's view of the lane pin does not carry; or the flat session may apply the top's 470.6 ps
-budget at the lane pin to the synchronizer inside the lane, in which case the flat check is wrong. It stands in
-signoff/pending as a flat-timing row.
+required 452.5 ps at SS. The bound is the top's own: constraints/kauai_dpd_func.sdc gives the top half of the
+lane_clk period to the lane pin with ``set_max_delay -ignore_clock_latency 470.588 -from [get_cells
+core_rst_sync_n*] -to [get_clocks lane_clk*]``. At the top the lane is a block and that endpoint is its pin; in
+the flat netlist the same line ends at the lane_clk synchronizer inside the lane, so the flat run holds the
+whole path to half a period, where the lane's own run already times its half from the pin. The table-load bound
+names the lane pins and has no such effect. The fix is to end the reset bound at u_lane*/core_rst_n as well; it
+was found after the run and stands in signoff/pending as a flat-timing row.
 
 The slew pins are APB read-data and pslverr nets again (apb_prdata[*] from the tower's registers to the east
 edge), buffered by the placer in the channels between lanes, as the layout picture shows. The slew limit on

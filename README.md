@@ -71,9 +71,9 @@ and SIGNOFF OPEN once they are listed in signoff/pending with their figure and c
 - seven slew pins, up to 364.4 ps against 320 ps, on APB read-data nets that the placer buffered in the
   channels between lanes, from where each hop runs down to the south strip and back.
 
-Flat timing also misses functional setup by 40.8 ps into the core reset synchronizer of lanes 2 and 3. Whether
-that is a lane bound which the top's view of the lane pin does not carry, or the flat check applying the top's
-budget at the lane pin to the synchronizer inside the lane, is not settled (the flat-timing row). The closure's other classes
+Flat timing also misses functional setup by 40.8 ps into the core reset synchronizer of lanes 2 and 3. The
+top SDC's half-period bound on the synchronized core reset names the lane_clk clocks rather than the lane pins,
+so in the flat netlist it reaches past the pin to the synchronizer inside the lane (the flat-timing row). The closure's other classes
 were met in run 12: the top's IR drop (1.36% against 2%, after the SRAM clock gates and the grid over the SRAMs),
 the power workload, the top's functional setup (+84.0 ps), run 11's shift-mode hold at the core reset
 synchronizer, the ECO's agreement with sign-off (240 rows within 0.01 ps), run 11's slew pin and the lane's
