@@ -883,7 +883,8 @@ against its bound of half a lane_clk period (470.6 ps), and the lane's own part 
 path is 86 ps against the lane's half. In the flat netlist the top's bound ends at the
 synchronizer inside the lane, so the whole path of 493 ps is held to the top's half
 alone, because the top SDC's bound names the lane_clk clocks rather than the lane pins.
-It stays open until that bound names ``u_lane*/core_rst_n``, as the table-load bound does.
+It stays open until that bound is written so that both levels and the flat run read the
+same half.
 
 These figures rest on weaker ground than the rest, and the chip should keep margin on
 them:

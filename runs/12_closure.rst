@@ -239,9 +239,11 @@ required 452.5 ps at SS. The bound is the top's own: constraints/kauai_dpd_func.
 lane_clk period to the lane pin with ``set_max_delay -ignore_clock_latency 470.588 -from [get_cells
 core_rst_sync_n*] -to [get_clocks lane_clk*]``. At the top the lane is a block and that endpoint is its pin; in
 the flat netlist the same line ends at the lane_clk synchronizer inside the lane, so the flat run holds the
-whole path to half a period, where the lane's own run already times its half from the pin. The table-load bound
-names the lane pins and has no such effect. The fix is to end the reset bound at u_lane*/core_rst_n as well; it
-was found after the run and stands in signoff/pending as a flat-timing row.
+whole path to half a period, where the lane's own run already times its half from the pin. After the run the bound was
+ended at u_lane*/core_rst_n instead, on run 12's build and outside the repository: flat setup then read +45.4 ps
+at SS, but the top's own sign-off added the lane view's setup time at that pin to the bound and missed by
+212.5 ps. The bound still has to be written so that both levels and the flat run read the same half, and the
+miss stands in signoff/pending as a flat-timing row.
 
 The slew pins are APB read-data and pslverr nets again (apb_prdata[*] from the tower's registers to the east
 edge), buffered by the placer in the channels between lanes, as the layout picture shows. The slew limit on

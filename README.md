@@ -73,7 +73,9 @@ and SIGNOFF OPEN once they are listed in signoff/pending with their figure and c
 
 Flat timing also misses functional setup by 40.8 ps into the core reset synchronizer of lanes 2 and 3. The
 top SDC's half-period bound on the synchronized core reset names the lane_clk clocks rather than the lane pins,
-so in the flat netlist it reaches past the pin to the synchronizer inside the lane (the flat-timing row). The closure's other classes
+so in the flat netlist it reaches past the pin to the synchronizer inside the lane (the flat-timing row).
+Naming the pins instead cleared the flat miss on run 12's build but made the top's own run charge the lane
+view's setup time on top of the bound, so that line is still to be rewritten. The closure's other classes
 were met in run 12: the top's IR drop (1.36% against 2%, after the SRAM clock gates and the grid over the SRAMs),
 the power workload, the top's functional setup (+84.0 ps), run 11's shift-mode hold at the core reset
 synchronizer, the ECO's agreement with sign-off (240 rows within 0.01 ps), run 11's slew pin and the lane's
