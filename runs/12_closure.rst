@@ -264,6 +264,19 @@ The MANIFESTs name the checkout as a35ad28-dirty: the run had rewritten runs/sig
 pending list had been copied in for the OPEN re-run. The timing tables at three corners, by level and flat, are
 in runs/12_timing.rst. The GDS, LEF and netlist copies were not checked again after copying.
 
+After the run
+-------------
+
+Two trials ran on copies of run 12's build after the run, outside the repository's flow, to find the next
+steps.
+
+- A further shift-mode ECO round (hold and slew repair at SS, TT and FF, then the ECO's incremental route) on
+  run 12's routed top, with the ECO's own extraction of its result read first, inserted 33 hold buffers. Timed
+  one corner a session on its own extraction, shift-mode hold then read +5.2 ps at FF and +22.7 ps at SS, with
+  functional setup +84.0 ps and hold +24.3 and +5.2 ps at SS and FF unchanged. The seven slew pins stayed (worst
+  365.7 ps): the round's repair fixed them on the wires it read, and its route took the same detours again.
+- Ending the top's reset bound at u_lane*/core_rst_n (above, under Results).
+
 Not run or not checked
 ----------------------
 
