@@ -206,6 +206,22 @@ def top_floorplan(outline):
     for index, (x, y) in enumerate(plan["lanes"]):
         place_fixed(lanes[index], um(x), um(y), "R0")
 
+    # CHANNELS
+    # The top routes nothing across a lane below M7, so a cell in a channel between lanes reaches the
+    # next channel only through a strip. Rows level with the lanes end at lane 0's west edge, and the
+    # channels east of it hold no cells.
+    first = lanes[0].getBBox()
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        if box.yMin() < first.yMin() or box.yMax() > first.yMax() or box.xMax() <= first.xMin():
+            continue
+        x, y = row.getOrigin()
+        site, spacing, orient, name = row.getSite(), row.getSpacing(), row.getOrient(), row.getName()
+        sites = (first.xMin() - x) // spacing
+        odb.dbRow_destroy(row)
+        if sites > 0:
+            odb.dbRow_create(block, name, site, x, y, orient, "HORIZONTAL", sites, spacing)
+
     # SRAM TOWER
     # Two upright columns face a logic channel: the west column is mirrored so its pins face east.
     # Each SRAM's origin sits on a row and on the M4 track grid (2.16 um is the least common

@@ -276,6 +276,11 @@ steps.
   functional setup +84.0 ps and hold +24.3 and +5.2 ps at SS and FF unchanged. The seven slew pins stayed (worst
   365.7 ps): the round's repair fixed them on the wires it read, and its route took the same detours again.
 - Ending the top's reset bound at u_lane*/core_rst_n (above, under Results).
+- The placement rows level with the lanes now end at lane 0's west edge, so the three channels between lanes
+  hold no cells (commit after this record). The top was rebuilt from its floorplan with run 12's lane: global
+  route without overflow, and sign-off's slack, electrical, clocks and sdc checks on the result passed every
+  item (the two pending rows then matched nothing): no slew pin over 320 ps, functional setup +84.0 ps, shift
+  hold +3.9 ps at FF. The rest of sign-off, flat timing and the own checks were not run on it.
 
 Not run or not checked
 ----------------------
