@@ -629,8 +629,9 @@ resulting lane outline and die are recorded with the placement run in runs/.
 Utilization is measured by ``flow/check_floorplan.py``. In the lane it is cell area,
 taps included, over the lane's core. At the top it is the top's own standard-cell
 area over the rows where top logic is placed, which is the tower less the SRAMs with
-their halos. The strips and channels hold only port buffers, repeaters and
-synchronizers under partial blockages and are left out of the figure.
+their halos. The strips and the channel beside the tower hold only port buffers,
+repeaters and synchronizers and are left out of the figure. The channels between lanes
+have no rows, because a cell there reaches the next channel only through a strip.
 
 Hold buffers
 ------------

@@ -18,7 +18,9 @@ two items (shift-mode hold at FF and slew), which stand in signoff/pending; flat
 
 Every routed figure is from run 12, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 commit a35ad28 with build/ starting empty (runs/12_closure.rst). The sign-off figures are in runs/signoff.csv.
-Later commits changed documents, the pending list and the benches (bench steps, and the lane model's shared window functions) only.
+Later commits changed documents, the pending list and the benches (bench steps, and the lane model's shared window functions),
+and, after the record, the top's floorplan (no rows in the channels between lanes), which was tried on run 12's build only
+(runs/12_closure.rst, After the run).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
