@@ -828,8 +828,8 @@ Shift mode (``constraints/kauai_dpd_shift.sdc``) assumes this tester timing:
 - The resets are held still, high, during the shift.
 
 The lane's own shift SDC leaves 5 ns outside its pins, which covers the tester's 4 ns
-with the top's port buffers. Hold in shift is repaired by its own ECO round under these
-constraints.
+with the top's port buffers. Hold in shift is repaired by two ECO rounds under these
+constraints, one before and one after the functional round.
 
 ``scan_en`` must be 0 in functional operation. No capture mode is constrained. Setup of
 every ``D`` pin is timed at 100 MHz in shift, but the first stages of the synchronizers

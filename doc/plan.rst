@@ -352,11 +352,15 @@ Scan and clock gating
   hold checks are left out there as in ``func``, and the scan flush holds every
   ``D`` pin unknown to show that no chain depends on one. Paths from ports keep both
   checks, since the port budgets bind them.
-- Hold in ``shift`` is repaired by the first of two ECO rounds, which reads the
+- Hold in ``shift`` is repaired by the first of three ECO rounds, which reads the
   shift SDC. It reaches the lane's port-fed crossings and the ``scan_en`` pins,
   which ``func`` never times. A reset port's net that feeds only its own
   synchronizer may be buffered there. Every other input port's net is left alone,
-  so that hold buffers go on the branches that need them.
+  so that hold buffers go on the branches that need them. The second round repairs
+  ``func``; the third repeats the first on the second one's extraction, since the
+  router also re-routes nets that were not touched: in run 12 the second round's
+  route took the top's ``apb_clk`` trunk another way, and 20 shift-mode hold
+  endpoints missed at FF by up to 8.3 ps.
 - Each ECO round loads SS, TT and FF together, so that hold repair at FF sees setup
   at SS, and reads the extracted wires before the SDC, since the SDC measures the
   mean clock arrival for its port budgets while it is read. The result is then

@@ -2,11 +2,15 @@
 # budgets and scan_en meet registers that functional mode does not time, and slew on the
 # extracted wires. A second round, on the first one's extraction, repairs the functional mode.
 # It keeps the first round's buffers, so that setup is won back by sizing rather than by
-# undoing shift-mode hold.
+# undoing shift-mode hold. A third round repairs shift-mode hold and slew once more, on the
+# second one's extraction: the router also moves the wires of nets that were not touched,
+# clock trunks among them, and in run 12 the second round's route took the top's apb_clk
+# trunk another way, 17.2 ps later at FF, which left 20 shift-mode hold endpoints at -8.3 ps
+# that nothing timed again. ECO_INPUT and ECO_OUTPUT name the databases without .odb.
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
-set input [expr {$mode eq "shift" ? "5_route" : "5_3_eco_shift"}]
-set output [expr {$mode eq "shift" ? "5_3_eco_shift" : "5_3_eco"}]
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
 set stem $output
 set spef $::env(OUT_DIR)/$input.spef
 set input $input.odb

@@ -73,11 +73,12 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	$(call run,$*,5_2_detailed_route,env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
 
 # EXTRACTION AND TIMING ECO
-# Hold and setup are repaired once more on extracted wires, and only the nets of new, moved
-# or resized cells are routed again. The routed result is then timed one corner a session, as
-# sign-off times it. $(1) level, $(2) mode, $(3) corner
+# Hold and setup are repaired once more on extracted wires, in three rounds (shift, func and
+# shift again; see flow/eco.tcl), and only the nets of new, moved or resized cells are routed
+# again. The routed result is then timed one corner a session, as sign-off times it.
+# $(1) level, $(2) mode, $(3) corner
 define eco_report
-	$(call run,$(1),5_8_report_$(2)_$(3),env ECO_MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1)_$(2).sdc \
+	$(call run,$(1),5_10_report_$(2)_$(3),env ECO_MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1)_$(2).sdc \
 	  $(OPENROAD) flow/eco_report.tcl)
 
 endef
@@ -87,11 +88,16 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run,$*,5_3_extract,env INPUT=5_route.odb SPEF=5_route.spef RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
-	$(call run,$*,5_4_eco_shift,env ECO_MODE=shift SDC_FILE=constraints/$*_shift.sdc $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_4_eco_shift,env ECO_MODE=shift ECO_INPUT=5_route ECO_OUTPUT=5_3_eco_shift \
+	  SDC_FILE=constraints/$*_shift.sdc $(OPENROAD) flow/eco.tcl)
 	$(call run,$*,5_5_extract,env INPUT=5_3_eco_shift.odb SPEF=5_3_eco_shift.spef RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/extract.tcl)
-	$(call run,$*,5_6_eco,env ECO_MODE=func $(OPENROAD) flow/eco.tcl)
-	$(call run,$*,5_7_extract,env INPUT=5_3_eco.odb SPEF=5_3_eco.spef RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
+	$(call run,$*,5_6_eco,env ECO_MODE=func ECO_INPUT=5_3_eco_shift ECO_OUTPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_7_extract,env INPUT=5_3_eco_func.odb SPEF=5_3_eco_func.spef RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call run,$*,5_8_eco_shift_again,env ECO_MODE=shift ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco \
+	  SDC_FILE=constraints/$*_shift.sdc $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_9_extract,env INPUT=5_3_eco.odb SPEF=5_3_eco.spef RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call eco_report,$*,$(mode),$(corner))))
 
 # FILL, NETLIST AND PARASITICS
