@@ -125,14 +125,16 @@ set_false_path -hold -from [get_clocks core_clk] -to $lane_load_pins
 # The synchronized core reset also reaches each lane's lane_clk synchronizer, which holds
 # the FIFO's read side with the writer. The top has half of the lane_clk period to the pin,
 # and the lane's own bound, one period from its pin with half of it taken by the pin's input
-# delay, the other half. The bound names the launching clock and the register's output
-# rather than the register, so that it ranks below the lane's bound (in sta, a -through pin
-# and -to pins outrank -from and -to clocks). With the lanes as blocks it ends at the lane
-# pin; in the flat netlist, where each copy takes the lane's own exceptions, the lane's
-# one-period bound then holds the whole crossing.
-set core_rst_sync_out [get_pins -of_objects [get_cells core_rst_sync_n*] -filter "direction == output"]
-set_max_delay -ignore_clock_latency 470.588 -from [get_clocks core_clk] -through $core_rst_sync_out \
-  -to [get_clocks lane_clk*]
+# delay, the other half. The project's flat timing check reads this file with flat_netlist
+# set to 1 and gives each lane copy the lane's own exceptions; there the lane's one-period
+# bound, from the top's register through the lane pin, holds the whole crossing, and this
+# half-period bound, which names the lane_clk clocks and so would reach past the pin to the
+# synchronizer inside the lane, is left out.
+set flat_netlist [expr {[info exists ::flat_netlist] && $::flat_netlist}]
+if {!$flat_netlist} {
+  # Half of the lane_clk period from the core reset register to the lane pins
+  set_max_delay -ignore_clock_latency 470.588 -from [get_cells core_rst_sync_n*] -to [get_clocks lane_clk*]
+}
 set_false_path -hold -from [get_cells core_rst_sync_n*] -to [get_clocks lane_clk*]
 
 # The lanes' table-load acknowledge and underflow levels are synchronized into core_clk.

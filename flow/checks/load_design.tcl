@@ -89,6 +89,9 @@ if {[llength $blocks]} {
 # The SDC is read as at sign-off, with the tree built, so that port delays count from the
 # registers' mean clock arrival.
 set ::clock_tree_built 1
+# With the blocks flat, the SDC leaves out the bounds that it writes for a block's pins but
+# that would reach inside the block (see the top's functional SDC).
+set ::flat_netlist [expr {[llength $blocks] > 0}]
 source $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
