@@ -26,3 +26,5 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 19,kauai_dpd,2,detailed route and two ECO rounds,6977,937,49.9,-5.4,-58.9,-15.4,0,0,12.2,,11_shift_mode_and_power_grid.rst
 20,dpd_lane,2,clean make signoff: detailed route and ECO at three corners,34478,4137,48.2,18.2,0,0.1,0,0,10.2,3316,12_closure.rst
 21,kauai_dpd,2,clean make signoff: detailed route and ECO at three corners,7105,945,51.0,84.0,0,-8.3,0,0,8.9,2248,12_closure.rst
+22,dpd_lane,2,clean make signoff: detailed route and three ECO rounds,34480,4138,48.2,18.5,0,2.8,0,0,10.2,3365,13_signoff.rst
+23,kauai_dpd,2,clean make signoff: detailed route and three ECO rounds,6865,882,51.0,83.9,0,5.2,0,0,9.2,1791,13_signoff.rst
