@@ -88,17 +88,17 @@ First review
      - shared master address, data and mask nets, tied unused bits, SRAM clock pins on
        the register tree (the planned 40 ps early tap was dropped, because the mask path
        has no setup margin to give), hold repaired on routes only
-     - ``make kauai_dpd-cell-checks``: hold buffers 2.75% of the top's cell area
-       (26.0 um2) after routing in run 12
+     - ``make kauai_dpd-cell-checks``: hold buffers 2.51% of the top's cell area
+       (22.2 um2) after routing in run 13
    * - R9
      - Windows of 80 ps in each level do not nest inside 100 ps across levels. A lane
        view timed with the port's driving cell adds about 25 ps, which gives 105 ps.
      - minor
      - core_clk within 60 ps in each level, lane views without ``set_driving_cell``,
        one corner a session
-     - ``make clock-check-hier``: core_clk within 85.3 ps over both levels at SS,
-       67.0 ps at TT and 63.7 ps at FF, with 46.0 ps at the top and 10.5 ps in a lane
-       (run 12)
+     - ``make clock-check-hier``: core_clk within 69.3 ps over both levels at SS,
+       67.0 ps at TT and 65.9 ps at FF, with 54.8 ps at the top and 10.3 ps in a lane
+       (run 13)
    * - R10
      - An APB access to the single-port capture SRAM collides with a capture, and a
        master entry written after a push leaves the lane table stale.
@@ -165,8 +165,8 @@ The revised plan was reviewed again in the same way.
      - each lane's current is drawn at the lane's M6 supply pins, and every macro is
        given a power, the lane's from its own workload run
      - sign-off ir at the top with each lane's power from its own run: VDD drops
-       1.36% and VSS 1.30% against 2% in run 12, after the SRAM clock gates and the
-       grid over the SRAMs (3.82% and 3.22% in run 11)
+       1.36% and VSS 1.15% against 2% in run 13 (1.36% and 1.30% in run 12), after
+       the SRAM clock gates and the grid over the SRAMs (3.82% and 3.22% in run 11)
    * - 4
      - Port delays without a clock reference. Written against the bare clock, the DAC
        output budget counts the whole lane_clk tree into the path, and the host
@@ -197,7 +197,8 @@ Review after the first full pass
 The plan's changes after the first full pass were read against the specification
 and the design as built, by working cases through them. Each case below was fixed in
 the plan before the change was made, and is shown by the test, assertion or run in
-the last column on the design as it stands (run 12, runs/12_closure.rst).
+the last column on the design as run 12 or run 13 built it (runs/12_closure.rst,
+runs/13_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -219,9 +220,9 @@ the last column on the design as it stands (run 12, runs/12_closure.rst).
        gate's clock pin and hang it from the register tree beside its SRAM, and the
        clock check lists each SRAM clock pin against its launching flops
      - ``make kauai_dpd-clock-check``, SRAM clock pins against their launching
-       registers at SS, TT and FF: every SRAM pin within 23 ps of its latest
-       launching register, and top core_clk skew 46.0 ps at SS in run 12 (60 ps
-       allowed), met
+       registers at SS, TT and FF: every SRAM pin between 33.5 ps before and 18.0 ps
+       after its latest launching register, and top core_clk skew 54.8 ps at SS in
+       run 13 (60 ps allowed), met
    * - D2
      - The gate enables would come from the same combinational command-state logic as
        the SRAM enables and the write-data mux, which already failed setup by 5.4 ps,
@@ -244,9 +245,10 @@ the last column on the design as it stands (run 12, runs/12_closure.rst).
        each corner alone as sign-off does; the two views must agree on the worst paths
      - ``make eco-agreement``: the ECO's one-corner tables against sign-off on the
        ten worst setup and hold paths of each mode, corner and level, 240 rows
-       within 0.01 ps in run 12, met. A shift-mode hold miss at FF (-8.3 ps) came
-       from the ECO's own route, which slowed the apb_clk trunk after the repair;
-       it stays open in signoff/pending
+       within 0.01 ps in runs 12 and 13, met. In run 12 a shift-mode hold miss at
+       FF (-8.3 ps) came from the ECO's own route, which slowed the apb_clk trunk
+       after the repair. A third round now repairs shift-mode hold on the
+       functional round's extraction, and run 13 met it (+5.2 ps at FF)
    * - D4
      - A capture and a batch with their APB turnarounds take about 2,300 core cycles,
        more than the 2,100-cycle window, and sign-off averaged power over the whole
@@ -256,8 +258,8 @@ the last column on the design as it stands (run 12, runs/12_closure.rst).
        ends, and the power window set to them
      - ``workload``: FIGURE window_from_ns and window_to_ns, a 2,450-cycle window
        holding the capture and batch (2,278 cycles), sign-off's power over that
-       window (85.75 mW, workload_ns 2,307.9) and the stream exact against the
-       model in run 12, met
+       window (85.75 mW in run 12, 85.69 mW in run 13, workload_ns 2,307.9) and the
+       stream exact against the model, met
    * - D5
      - The obs SRAM's write clock was to open only on word writes, but obs_capture
        writes one masked 16-bit slot every obs cycle, so 384 of 512 samples would be

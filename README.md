@@ -6,47 +6,47 @@ in flops to a four-entry level map. The top level adapts the tables by LMS from 
 rounded values down to the lanes. One lane partition (`dpd_lane`) is placed four times inside the top
 (`kauai_dpd`), with six SRAMs in a west tower.
 
-![kauai_dpd routed](runs/12_kauai_dpd_final.png)
+![kauai_dpd routed](runs/13_kauai_dpd_final.png)
 
-The routed top of run 12 (runs/12_closure.rst, fill left out): the four lanes (hatched) between their host pins
+The routed top of run 13 (runs/13_signoff.rst, fill left out): the four lanes (hatched) between their host pins
 in the north strip and their DAC pins in the south strip, and the SRAM tower with the top's own logic in the west.
+The channels between lanes carry wires only.
 
-**The design is not signed off.** In run 12 the lane's sign-off ends SIGNOFF PASS and the top's SIGNOFF FAIL on
-two items (shift-mode hold at FF and slew), which stand in signoff/pending; flat timing misses one more path.
+**Both levels are signed off.** In run 13, one uninterrupted `make signoff` from a clean checkout of commit
+58e36ae, dpd_lane and kauai_dpd each ended SIGNOFF PASS and every own check passed. Their release runs passed
+too, and release 1.0 is that commit (see Release).
 
 ## Targets and results
 
-Every routed figure is from run 12, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-commit a35ad28 with build/ starting empty (runs/12_closure.rst). The sign-off figures are in runs/signoff.csv.
-Later commits changed documents, the pending list and the benches (bench steps, and the lane model's shared window functions),
-and, after the record, the top's floorplan (no rows in the channels between lanes), which was tried on run 12's build only
-(runs/12_closure.rst, After the run).
+Every routed figure is from run 13, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit 58e36ae with build/ starting empty (runs/13_signoff.rst). The sign-off figures are in runs/signoff.csv.
+Later commits changed documents and run records only.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput, codes per lane_clk cycle (4 lanes) | 100 | 100.00 | sign-off bench, `+test=workload`, run 12 |
+| throughput, codes per lane_clk cycle (4 lanes) | 100 | 100.00 | sign-off bench, `+test=workload`, run 13 |
 | lane latency, FIFO read to DAC pin | at most 7 lane_clk | 6 | bench, all runs |
 | LMS loop | at most 4 core_clk | 4 by the engine pipeline (read r, write r+3, visible r+4); batches equal the sequential model | bench `+test=lms` |
-| cells per lane | about 28,000 | 36,849 synthesized at SEGMENTS = 2, 34,478 routed without fill and taps | cell checks, run 12 |
-| top's own cells | about 12,000 | 5,278 synthesized, 7,105 routed | cell checks, run 12 |
-| whole block | about 124,000 | 145,017 routed cells | cell checks, run 12 |
-| outline | 2:1 | die 326.16 x 163.08 um (53,190 um2), lane 63.07 x 143.64 um (9,060 um2); goals 53,191 and 9,060 met | sign-off goals, run 12 |
-| lane utilization | 50% start | 49.4% floorplan, 48.2% routed | cell checks, run 12 |
-| top utilization | 52% start | 53.7% of its logic band at floorplan, 51.0% routed | cell checks, run 12 |
-| setup at SS, extracted, 5% OCV | met | lane +18.2 ps; top +84.0 ps; flat -40.8 ps into lanes 2 and 3's core reset synchronizer: missed | sign-off and flat timing, run 12 |
-| hold at SS, TT, FF, functional mode | met | lane +14.9, +8.3, +5.1 ps; top +24.3, +12.4, +5.2 ps; flat +18.4, +10.9, +5.1 ps | sign-off and flat timing, run 12 |
-| hold in shift mode | met | lane +14.9, +6.2, +0.1 ps; top +22.6, +12.4, -8.3 ps at FF (apb_prdata from acc_rdata): missed; flat -8.3 ps at FF | sign-off and flat timing, run 12 |
-| clock insertion at SS | core_clk, lane_clkN 595 ps; obs_clk, apb_clk 350 ps | core_clk 338.8 ps, lane_clkN 195.8 ps, obs_clk 130.6 ps, apb_clk 312.6 ps | clock check, run 12 |
-| skew at SS | 80 ps a domain and level, core_clk 60 ps | top core_clk 46.0 ps, lanes 10.5 ps; lane_clk 17.4 ps | clock check, run 12 |
-| core_clk skew across levels | 100 ps | 85.3 ps SS, 67.0 ps TT, 63.7 ps FF | clock check, run 12 |
-| hold buffers | under 8% of cell area, each level | lane 1.17% (664 cells, 48.4 um2), top 2.75% (355 cells, 26.0 um2) | cell checks, run 12 |
-| SLVT share | at most 28% of cells | lane 10.19%, top 8.91%, block 10.13% | cell checks, run 12 |
-| static IR drop | lane 1%, top 2% | lane 0.26%; top VDD 1.36%, VSS 1.30% | sign-off, run 12 |
-| DRC, LVS, routing | clean | clean at both levels | sign-off, run 12 |
-| max slew | 320 ps | lane met; top 7 pins up to 364.4 ps on APB read data: missed | sign-off, run 12 |
-| power, workload at TT | reported | lane 15.69 mW; block 85.75 mW over the 2,450-cycle window | sign-off, run 12 |
-| coverage of lines and branches | 90% | top 97.6% lines, 96.1% branches; lane 100%, 95.2% | sign-off coverage, run 12 |
-| mutants caught | 85% of 30, 70% of 20 control | top 30 of 30, 18 of 20; lane 27 of 30, 19 of 20 | sign-off, run 12 |
+| cells per lane | about 28,000 | 36,849 synthesized at SEGMENTS = 2, 34,480 routed without fill and taps | cell checks, run 13 |
+| top's own cells | about 12,000 | 5,278 synthesized, 6,865 routed | cell checks, run 13 |
+| whole block | about 124,000 | 144,785 routed cells | cell checks, run 13 |
+| outline | 2:1 | die 326.16 x 163.08 um (53,190 um2), lane 63.07 x 143.64 um (9,060 um2); goals 53,191 and 9,060 met | sign-off goals, run 13 |
+| lane utilization | 50% start | 49.4% floorplan, 48.2% routed | cell checks, run 13 |
+| top utilization | 52% start | 53.7% of its logic band at floorplan, 51.0% routed | cell checks, run 13 |
+| setup at SS, extracted, 5% OCV | met | lane +18.5 ps; top +83.9 ps; flat +68.0 ps | sign-off and flat timing, run 13 |
+| hold at SS, TT, FF, functional mode | met | lane +14.9, +8.4, +5.1 ps; top +23.0, +12.2, +5.2 ps; flat +15.5, +10.9, +5.1 ps | sign-off and flat timing, run 13 |
+| hold in shift mode | met | lane +14.9, +8.4, +2.8 ps; top +11.4, +12.2, +5.2 ps; flat +3.8, +7.5, +5.1 ps | sign-off and flat timing, run 13 |
+| clock insertion at SS | core_clk, lane_clkN 595 ps; obs_clk, apb_clk 350 ps | core_clk 294.4 ps, lane_clkN 195.7 ps, obs_clk 130.3 ps, apb_clk 243.5 ps | clock check, run 13 |
+| skew at SS | 80 ps a domain and level, core_clk 60 ps | top core_clk 54.8 ps, lanes 10.3 ps; lane_clk 17.4 ps | clock check, run 13 |
+| core_clk skew across levels | 100 ps | 69.3 ps SS, 67.0 ps TT, 65.9 ps FF | clock check, run 13 |
+| hold buffers | under 8% of cell area, each level | lane 1.17% (666 cells, 48.6 um2), top 2.51% (303 cells, 22.2 um2) | cell checks, run 13 |
+| SLVT share | at most 28% of cells | lane 10.19%, top 9.18%, block 10.14% | cell checks, run 13 |
+| static IR drop | lane 1%, top 2% | lane 0.26%; top VDD 1.36%, VSS 1.15% | sign-off, run 13 |
+| DRC, LVS, routing | clean | clean at both levels | sign-off, run 13 |
+| max slew | 320 ps | lane 276.1 ps, top 285.9 ps | sign-off, run 13 |
+| power, workload at TT | reported | lane 15.69 mW; block 85.69 mW over the 2,450-cycle window | sign-off, run 13 |
+| coverage of lines and branches | 90% | top 98.1% lines, 96.4% branches; lane 100%, 95.2% | sign-off coverage, run 13 |
+| mutants caught | 85% of 30, 70% of 20 control | top 30 of 30, 18 of 20; lane 27 of 30, 19 of 20 | sign-off, run 13 |
 
 SEGMENTS is 2. The first synthesis at SEGMENTS = 3 gave 51,120 cells a lane and about 209,500 for the block,
 against about 152,600 at SEGMENTS = 2, so 2 comes nearest the specification's 124,000. The planned size was
@@ -63,25 +63,20 @@ registered enable, and the SRAM ports select on registered state. The outline di
 
 ## Status
 
-Run 12 rebuilt both levels in one uninterrupted `make signoff` from a clean checkout. The lane is signed off
-(SIGNOFF PASS, and PASS in its release run). The top is not: its sign-off run ends SIGNOFF FAIL on two items,
-and SIGNOFF OPEN once they are listed in signoff/pending with their figure and cause:
+Run 13 rebuilt both levels in one uninterrupted `make signoff` from a clean checkout, and both sign-off runs
+ended SIGNOFF PASS (27 items passed at the lane, 29 at the top) with nothing pending. Every own check passed as
+well, and each self-test failed on its broken input as it must. Three fixes after run 12 closed its misses
+(runs/13_signoff.rst):
 
-- shift-mode hold at FF, -8.3 ps (20 endpoints) from acc_rdata into apb_prdata, a core_clk to apb_clk crossing
-  that one scan clock times in shift mode. The ECO's own detailed route re-routed the apb_clk trunk and added
-  17.2 ps to the APB registers' clock at FF after the hold repair, and nothing re-timed hold after it;
-- seven slew pins, up to 364.4 ps against 320 ps, on APB read-data nets that the placer buffered in the
-  channels between lanes, from where each hop runs down to the south strip and back.
+- The channels between lanes have no placement rows, so the timing-driven placer no longer buffers APB read
+  data there. Run 12 had seven slew pins up to 364.4 ps, and run 13's worst is 285.9 ps.
+- A third ECO round repairs shift-mode hold again after the functional round, whose route had moved the apb_clk
+  trunk in run 12 (-8.3 ps at FF). In run 13 it changed 2 lane cells and none at the top.
+- Flat timing reads the top SDC with `flat_netlist` set, so the top's half-period bound on the synchronized core
+  reset stops at the lane pin and each lane copy's own bound holds the rest (run 12 read -40.8 ps flat).
 
-Flat timing also misses functional setup by 40.8 ps into the core reset synchronizer of lanes 2 and 3. The
-top SDC's half-period bound on the synchronized core reset names the lane_clk clocks rather than the lane pins,
-so in the flat netlist it reaches past the pin to the synchronizer inside the lane (the flat-timing row).
-Naming the pins instead cleared the flat miss on run 12's build but made the top's own run charge the lane
-view's setup time on top of the bound, so that line is still to be rewritten. The closure's other classes
-were met in run 12: the top's IR drop (1.36% against 2%, after the SRAM clock gates and the grid over the SRAMs),
-the power workload, the top's functional setup (+84.0 ps), run 11's shift-mode hold at the core reset
-synchronizer, the ECO's agreement with sign-off (240 rows within 0.01 ps), run 11's slew pin and the lane's
-mutant draw.
+The smallest margins are shift-mode hold (+2.8 ps in the lane at FF, +3.8 ps flat at SS) and the top's core_clk
+skew (54.8 ps against 60 ps).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the lane and then on the top, and runs the
 project's own checks with their self-tests: flat timing, clock insertion and skew, the ECO's agreement with
@@ -116,9 +111,9 @@ pin, which rest on the lane's Liberty view.
 
 ## Release
 
-No release has been made: the top is not signed off. `signoff run --release` was run on run 12's build at
-both levels: the lane's release run gave SIGNOFF PASS (28 passed), the top's SIGNOFF FAIL on slack and
-electrical, the two items above. Release 1.0 waits for those.
+Release 1.0 is commit 58e36ae, tagged `1.0`. Run 13 built and signed it off from a clean checkout, and
+`signoff run --release` on run 13's build then gave SIGNOFF PASS for dpd_lane (28 items passed) and for kauai_dpd
+(30 passed). The commits after it add run 13's record, runs/signoff.csv as the run wrote it, and documents.
 
 ## Tools
 
@@ -136,4 +131,4 @@ This is what `.ci/run` calls. It runs the model's own check, the bench of each l
 coverage and mutants, the lane through global placement with the floorplan and scan check and
 `signoff run --early`, and the top's early sign-off on its synthesized netlist with the lane's placed views
 (about 15 to 23 minutes). `make kauai_dpd-gds` builds both levels to GDS into build/, and `make signoff` adds
-the sign-off runs and the own checks (about 2 hours 20 minutes on 8 threads in run 12).
+the sign-off runs and the own checks (2 hours 7 minutes on 8 threads in run 13).
