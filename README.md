@@ -111,7 +111,7 @@ pin, which rest on the lane's Liberty view.
 
 ## Release
 
-Release 1.0 is commit 58e36ae, tagged `1.0`. Run 13 built and signed it off from a clean checkout, and
+Release 1.0 is commit 58e36ae. Run 13 built and signed it off from a clean checkout, and
 `signoff run --release` on run 13's build then gave SIGNOFF PASS for dpd_lane (28 items passed) and for kauai_dpd
 (30 passed). The commits after it add run 13's record, runs/signoff.csv as the run wrote it, and documents.
 
