@@ -11,8 +11,9 @@ effects are specified in the Kauai-DPD interface, and the floorplan and clocking
 Kauai-DPD plan.
 
 Chip integration takes the block from this repository alone (see Hand-off views).
-Figures below are from run 12, a rebuild of both levels from a clean checkout by ``make
-signoff`` (commit a35ad28). They come from its sign-off reports
+Figures below are from run 13, a rebuild of both levels by one uninterrupted ``make
+signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 58e36ae, with the build folder
+empty at the start. They come from its sign-off reports
 (``build/signoff/LEVEL/report.json`` and the path reports beside it), from the checks of
 ``make checks`` (``clock_check.txt`` and ``cell_checks.txt`` of each level,
 ``build/flat/clock_hierarchy.txt`` and ``build/flat/flat_timing.txt``), from the scan
@@ -72,7 +73,7 @@ Pins are placed by interface, each group facing the block it talks to. Every sig
 is 0.024 um wide and reaches 0.192 um into the outline, on M5 along the north and south
 edges and on M4 along the east and west edges. Buses run in bit order, bit 0 at the west
 end of a horizontal edge and at the south end of a vertical one. Positions below are pin
-centres in um from the lower left corner, as the LEFs of run 12 give them.
+centres in um from the lower left corner, as the LEFs of run 13 give them.
 
 .. list-table:: ``kauai_dpd`` (1153 signal pins)
    :header-rows: 1
@@ -190,7 +191,7 @@ session with each lane's own extraction, and the lane's from the lane alone. All
 nominal, without the 5% OCV derate. The limits are the specification's (595 ps for
 core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
 
-.. list-table:: Insertion from the top's pins, run 12, ps
+.. list-table:: Insertion from the top's pins, run 13, ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -199,39 +200,39 @@ core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
      - TT
      - FF
    * - ``core_clk``, top registers and SRAM clock pins
-     - 292.8 to 338.8
-     - 218.8 to 251.6
-     - 177.7 to 209.6
+     - 238.1 to 292.9
+     - 179.1 to 229.7
+     - 146.4 to 195.1
    * - ``core_clk``, SRAM clock pins alone (10)
-     - 325.9 to 338.8
-     - 240.3 to 251.6
-     - 192.3 to 202.9
+     - 270.6 to 283.8
+     - 200.1 to 211.8
+     - 160.9 to 171.9
    * - ``core_clk``, registers of the four lanes
-     - 253.5 to 307.5
-     - 184.6 to 228.8
-     - 145.9 to 185.5
+     - 225.1 to 294.4
+     - 162.8 to 216.1
+     - 129.1 to 173.2
    * - ``core_clk``, both levels together
-     - 253.5 to 338.8
-     - 184.6 to 251.6
-     - 145.9 to 209.6
+     - 225.1 to 294.4
+     - 162.8 to 229.7
+     - 129.1 to 195.1
    * - ``lane_clkK``, registers of lane K
-     - 178.4 to 195.8
-     - 130.9 to 146.0
-     - 102.8 to 117.9
+     - 178.3 to 195.7
+     - 130.8 to 145.9
+     - 102.8 to 117.8
    * - ``obs_clk``, registers and the obs SRAM write clock
-     - 105.5 to 130.6
-     - 76.1 to 91.8
-     - 60.1 to 70.4
+     - 106.4 to 130.3
+     - 76.9 to 91.5
+     - 60.6 to 70.0
    * - ``obs_clk``, obs SRAM write clock alone
-     - 130.6
-     - 91.8
-     - 70.4
+     - 130.3
+     - 91.5
+     - 70.0
    * - ``apb_clk``, registers
-     - 304.4 to 312.6
-     - 250.6 to 257.7
-     - 221.0 to 228.0
+     - 232.4 to 243.5
+     - 185.0 to 194.5
+     - 159.0 to 167.4
 
-.. list-table:: Skew, run 12, ps
+.. list-table:: Skew, run 13, ps
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -241,19 +242,19 @@ core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
      - FF
      - Limit
    * - ``core_clk`` in the top
-     - 46.0
-     - 32.7
-     - 32.0
+     - 54.8
+     - 50.7
+     - 48.6
      - 60
    * - ``core_clk`` in each lane
-     - 10.5
-     - 8.5
-     - 7.7
+     - 10.3
+     - 8.3
+     - 7.4
      - 60
    * - ``core_clk`` across both levels
-     - 85.3
+     - 69.3
      - 67.0
-     - 63.7
+     - 65.9
      - 100
    * - ``lane_clkK`` in lane K
      - 17.4
@@ -261,14 +262,14 @@ core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
      - 15.0
      - 80
    * - ``obs_clk``
-     - 25.1
-     - 15.7
-     - 10.3
+     - 23.9
+     - 14.6
+     - 9.4
      - 80
    * - ``apb_clk``
-     - 8.2
-     - 7.1
-     - 6.9
+     - 11.0
+     - 9.5
+     - 8.5
      - 80
 
 The 60 ps on core_clk within a level is our own split of the specification's 100 ps, so
@@ -277,7 +278,7 @@ own clock gate, beside the registers that launch into it. The clock check lists 
 SRAM clock pin against the latest of those registers, and a negative figure below means
 that the SRAM pin comes first.
 
-.. list-table:: SRAM clock pin less its latest launching register, run 12, ps
+.. list-table:: SRAM clock pin less its latest launching register, run 13, ps
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -286,17 +287,17 @@ that the SRAM pin comes first.
      - TT
      - FF
    * - core_clk pins (10)
-     - 7.1 to 23.4
-     - -7.5 to 7.0
-     - -16.6 to -2.5
+     - -21.6 to -4.6
+     - -28.9 to -13.5
+     - -33.5 to -18.5
    * - obs SRAM write clock
-     - 16.0
-     - 7.0
-     - 1.4
+     - 18.0
+     - 9.6
+     - 4.4
 
 The lane alone, from its own pins, gives these figures:
 
-.. list-table:: Insertion from the lane's pins, run 12, ps
+.. list-table:: Insertion from the lane's pins, run 13, ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -305,26 +306,27 @@ The lane alone, from its own pins, gives these figures:
      - TT
      - FF
    * - ``core_clk``
-     - 104.6 to 115.1
-     - 77.0 to 85.5
-     - 61.3 to 69.0
+     - 104.5 to 114.7
+     - 76.9 to 85.2
+     - 61.2 to 68.7
    * - ``lane_clk``
-     - 211.7 to 229.1
-     - 154.3 to 169.2
-     - 121.4 to 136.3
+     - 211.6 to 229.0
+     - 154.2 to 169.2
+     - 121.3 to 136.2
 
-The lane's own check gives about 33 ps more on lane_clk than the flat session gives for
-the same registers from the top's pin. The lane's Liberty arcs, timed without a port
-driver, lie close to the flat figures, so most of the difference is the port driver on
-the lane's clock net, which the flat session appears to see only in part. We have not
-traced it further, so a DAC budget should take the lane's figure.
+As in run 12, the lane's own check gives 33.3 ps more on lane_clk at SS than the flat
+session gives for the same registers from the top's pin (23.4 ps at TT and 18.5 ps at
+FF). The lane's Liberty arcs, timed without a port driver, lie close to the flat
+figures, so most of the difference is the port driver on the lane's clock net, which the
+flat session appears to see only in part. We have not traced it further, so a DAC
+budget should take the lane's figure.
 
 The Liberty views state each clock's insertion as clock-tree arcs, timed without a port
 driver. Note that the top's view has no lane_clk register of its own, so its
 ``lane_clkK`` arcs cover only the wire to the lane's pin (1.9 ps at SS). The DAC timing
 is in the output arcs of ``dac_codeK``.
 
-.. list-table:: Clock-tree arcs of the Liberty views, rising edge, run 12, ps
+.. list-table:: Clock-tree arcs of the Liberty views, rising edge, run 13, ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -333,25 +335,30 @@ is in the output arcs of ``dac_codeK``.
      - TT
      - FF
    * - ``kauai_dpd``, ``core_clk``
-     - 258.9 to 313.4
-     - 198.3 to 237.6
-     - 164.2 to 202.7
+     - min 214.0, max 175.2 (wrong, see below)
+     - 164.7 to 222.0
+     - 136.8 to 190.9
    * - ``kauai_dpd``, ``obs_clk``
-     - 76.8 to 90.2
-     - 59.6 to 71.4
-     - 49.8 to 61.2
+     - 77.2 to 89.5
+     - 59.9 to 71.3
+     - 50.1 to 60.9
    * - ``kauai_dpd``, ``apb_clk``
-     - 279.4 to 296.6
-     - 235.5 to 249.8
-     - 210.6 to 223.6
+     - 209.4 to 228.0
+     - 171.2 to 186.5
+     - 149.5 to 162.9
    * - ``dpd_lane``, ``core_clk``
-     - 91.0 to 107.4
-     - 68.4 to 80.9
-     - 55.3 to 66.0
+     - 90.9 to 107.1
+     - 68.3 to 80.6
+     - 55.3 to 65.7
    * - ``dpd_lane``, ``lane_clk``
-     - 179.2 to 204.4
-     - 134.9 to 156.6
-     - 109.0 to 128.9
+     - 179.1 to 204.3
+     - 134.8 to 156.5
+     - 109.0 to 128.8
+
+The top's SS view of run 13 is wrong on core_clk. Its maximum arc (175.2 ps) lies below
+its minimum arc (214.0 ps) and far below the latest core_clk sink of the flat session
+(292.9 ps), while the TT and FF views keep their order. Until the view is written again,
+the chip should take the top's core_clk insertion at SS from the flat figures above.
 
 Port budgets
 ============
@@ -363,7 +370,7 @@ An input budget says that data reaches the pin between the reference and the ref
 plus the budget, both after the clock edge at the block's clock pin. An output budget is
 the time that the outside keeps for itself before the next edge.
 
-.. list-table:: Budgets of ``kauai_dpd`` and their reference, run 12, ps
+.. list-table:: Budgets of ``kauai_dpd`` and their reference, run 13, ps
    :header-rows: 1
    :widths: 28 16 26 10 10 10
 
@@ -376,9 +383,9 @@ the time that the outside keeps for itself before the next edge.
    * - ``host_symK``, ``host_validK``
      - input 0, 425 ps
      - mean core_clk arrival at the top's registers
-     - 307.3
-     - 233.6
-     - 192.6
+     - 264.7
+     - 202.8
+     - 168.5
    * - ``dac_codeK``
      - output 0, 375 ps
      - the ``lane_clkK`` pin
@@ -388,39 +395,39 @@ the time that the outside keeps for itself before the next edge.
    * - ``mon_data``, ``mon_valid``
      - input 0, 940 ps
      - mean obs_clk arrival
-     - 110.5
-     - 81.1
-     - 65.1
+     - 110.7
+     - 81.0
+     - 64.8
    * - ``apb_p*`` inputs and outputs
      - 0, 5 ns
      - mean apb_clk arrival
-     - 309.3
-     - 254.6
-     - 224.8
+     - 237.2
+     - 188.8
+     - 162.3
    * - ``scan_in[18:0]``, ``scan_out[15:0]`` (``func``)
      - 0, 370 ps
      - mean core_clk arrival
-     - 307.3
-     - 233.6
-     - 192.6
+     - 264.7
+     - 202.8
+     - 168.5
    * - ``scan_out[18:16]`` (``func``)
      - output 0, 100 ps
      - mean core_clk arrival
-     - 307.3
-     - 233.6
-     - 192.6
+     - 264.7
+     - 202.8
+     - 168.5
    * - ``scan_in[19]``, ``scan_out[19]`` (``func``)
      - 0, 5 ns
      - mean apb_clk arrival
-     - 309.3
-     - 254.6
-     - 224.8
+     - 237.2
+     - 188.8
+     - 162.3
    * - every data pin (``shift``)
      - 0, 4 ns
      - mean tester clock arrival
-     - 291.7
-     - 226.1
-     - 189.7
+     - 245.8
+     - 189.6
+     - 158.6
 
 The reset ports have no budget. Each is bounded by one period of its clock to its own
 reset synchronizer and has no hold check, so the chip may drive it from any clock or
@@ -430,9 +437,9 @@ none, as long as it does not glitch. ``lane_rst_nK`` gets half of the lane_clk p
 Two ports need more than the budget:
 
 - Host words. The host SerDes must launch each word so that it reaches the pins between
-  307 and 732 ps after the core_clk edge at the block's pin at SS (234 to 659 at TT, 193
-  to 618 at FF). The host registers sit inside the lanes, whose core_clk registers
-  arrive at 253.5 to 307.5 ps at SS. The lanes meet hold at their own registers, and the
+  265 and 690 ps after the core_clk edge at the block's pin at SS (203 to 628 at TT, 169
+  to 594 at FF). The host registers sit inside the lanes, whose core_clk registers
+  arrive at 225.1 to 294.4 ps at SS. The lanes meet hold at their own registers, and the
   top puts no hold buffer on the host paths.
 - DAC codes. No lane_clk register sits in the top, so the 375 ps count from the
   lane_clkK pin and include the lane's whole insertion. At the pins the codes change
@@ -447,9 +454,13 @@ Timing
 Sign-off times both modes of each level at SS, TT and FF with extracted parasitics and
 5% OCV. The top reads the lanes by their Liberty views. The flat run, the project's own
 check, ties both levels together with each lane's own netlist, extraction and
-exceptions, and times setup at SS and hold at all three corners.
+exceptions, and times setup at SS and hold at all three corners. It reads the top's SDC
+with ``flat_netlist`` set, which leaves out the top's half-period bound on the
+synchronized core reset, because in the flat netlist that bound would reach past the
+lane pin to the synchronizer inside the lane. Each lane copy's own one-period bound then
+holds the whole crossing (504.9 ps against 923.1 ps at SS).
 
-.. list-table:: Worst slack, run 12, ps
+.. list-table:: Worst slack, run 13, ps
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -461,51 +472,50 @@ exceptions, and times setup at SS and hold at all three corners.
      - hold TT
      - hold FF
    * - ``dpd_lane``, ``func``
-     - 18.2
-     - 117.5
-     - 165.2
+     - 18.5
+     - 117.8
+     - 165.4
      - 14.9
-     - 8.3
+     - 8.4
      - 5.1
    * - ``dpd_lane``, ``shift``
-     - 2945.9
-     - 3413.2
-     - 3631.6
+     - 2948.2
+     - 3415.2
+     - 3633.5
      - 14.9
-     - 6.2
-     - 0.1
+     - 8.4
+     - 2.8
    * - ``kauai_dpd``, ``func``
-     - 84.0
-     - 162.8
-     - 208.0
-     - 24.3
-     - 12.4
+     - 83.9
+     - 175.7
+     - 229.0
+     - 23.0
+     - 12.2
      - 5.2
    * - ``kauai_dpd``, ``shift``
-     - 3693.6
-     - 4201.0
-     - 4443.0
-     - 22.6
-     - 12.4
-     - -8.3
+     - 3749.5
+     - 4240.9
+     - 4476.1
+     - 11.4
+     - 12.2
+     - 5.2
    * - flat, ``func``
-     - -40.8
+     - 68.0
      - not run
      - not run
-     - 18.4
+     - 15.5
      - 10.9
      - 5.1
    * - flat, ``shift``
-     - 3580.6
+     - 3635.1
      - not run
      - not run
-     - 18.4
-     - 10.9
-     - -8.3
+     - 3.8
+     - 7.5
+     - 5.1
 
-The top's shift-mode hold at FF and the flat run's setup at SS are open (see Open
-items). Hold buffers take 1.17% of the lane's standard-cell area and 2.75% of the top's
-own, against 8% at each level.
+Every slack of both levels and of the flat run is positive. Hold buffers take 1.17% of
+the lane's standard-cell area and 2.51% of the top's own, against 8% at each level.
 
 The lane's views
 ----------------
@@ -531,7 +541,7 @@ The lane's own budgets follow from the top's. Its host inputs get the top's 425 
 100 ps for the north strip's port buffer and wire, its DAC outputs the top's 375 ps plus
 100 ps for the south strip, and the ports that meet top logic half of the period.
 
-.. list-table:: Budgets of ``dpd_lane`` and their reference, run 12, ps
+.. list-table:: Budgets of ``dpd_lane`` and their reference, run 13, ps
    :header-rows: 1
    :widths: 32 16 22 10 10 10
 
@@ -544,39 +554,39 @@ The lane's own budgets follow from the top's. Its host inputs get the top's 425 
    * - ``sym_in``, ``sym_valid``
      - input 0, 525 ps
      - mean core_clk arrival
-     - 109.9
-     - 81.0
-     - 64.8
+     - 109.7
+     - 80.9
+     - 64.7
    * - ``cap_slot``, ``core_rst_n``, ``tload_*``, ``scan_in``
      - input 0, 470.6 ps
      - mean core_clk arrival
-     - 109.9
-     - 81.0
-     - 64.8
+     - 109.7
+     - 80.9
+     - 64.7
    * - ``cap_window``, ``cap_valid``, ``status_overflow``, ``scan_out``
      - output 0, 470.6 ps
      - mean core_clk arrival
-     - 109.9
-     - 81.0
-     - 64.8
+     - 109.7
+     - 80.9
+     - 64.7
    * - ``tload_ack``, ``status_underflow``
      - output 0, 470.6 ps
      - mean lane_clk arrival
-     - 220.4
-     - 161.5
+     - 220.2
+     - 161.4
      - 128.9
    * - ``dac_code``
      - output 0, 475 ps
      - mean lane_clk arrival
-     - 220.4
-     - 161.5
+     - 220.2
+     - 161.4
      - 128.9
    * - every data pin (``shift``)
      - 0, 5 ns (``dac_code`` min -60 ps)
      - mean tester clock arrival
-     - 185.8
-     - 136.3
-     - 108.9
+     - 185.7
+     - 136.2
+     - 108.8
 
 The DAC pins hold 60 ps longer in shift because the top times them against its own
 registers, which the tester clock reaches later than the lanes' lane_clk registers.
@@ -673,7 +683,7 @@ the window in which all four lanes stream while one lane is captured and adapted
 Activity comes from a simulation without cell delays, so glitch power is left out, and
 SRAM power is an estimate (see What the views leave out).
 
-.. list-table:: Power at the workload, run 12, mW
+.. list-table:: Power at the workload, run 13, mW
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -692,10 +702,10 @@ SRAM power is an estimate (see What the views leave out).
      - 0.00
      - 0.04
    * - ``kauai_dpd``
-     - 85.75
-     - 0.80
-     - 1.64
-     - 0.99
+     - 85.69
+     - 0.79
+     - 1.60
+     - 0.96
      - 82.34
      - 0.79
 
@@ -705,14 +715,14 @@ over the whole 4.5 us run. The top's total is the whole block. Its macros are th
 lanes at 15.69 mW each from the lane's own run (62.76 mW) and the six SRAMs (19.58 mW),
 which sign-off takes at their Liberty power plus the specification's figure for IR
 analysis (2.0 mW for each 64x64, 2.5 mW for the 128x64 and 1.5 mW for the 256x32). The
-top's own cells draw 3.42 mW.
+top's own cells draw 3.35 mW.
 
 The static IR limit of 3% per rail (21 mV at 0.70 V) is shared between the levels,
 because a lane cell sees the top's drop at the lane's pins plus the lane's own. The lane
 is analysed with ideal supplies on its M6 pins, and the top with ideal supplies at the
 bump points below and each lane's current drawn at its M6 pins.
 
-.. list-table:: Static IR drop, run 12
+.. list-table:: Static IR drop, run 13
    :header-rows: 1
    :widths: 16 22 31 31
 
@@ -727,12 +737,12 @@ bump points below and each lane's current drawn at its M6 pins.
    * - ``kauai_dpd``
      - 2.0% (14 mV)
      - 1.36% (9.5 mV)
-     - 1.30% (9.1 mV)
+     - 1.15% (8.0 mV)
 
 Both levels are inside their shares. The worst drops of the two levels add up to 1.61%
-on VDD and 1.57% on VSS, inside the 3%, although their worst points are not in the same
-place. The top's worst VDD point is a clock buffer of the adaptation engine in the
-tower, and its worst VSS point a wire at the tower's east side.
+on VDD and 1.41% on VSS, inside the 3%, although their worst points are not in the same
+place. The top's worst VDD point is a hold buffer at the north end of the tower's logic
+channel, and its worst VSS point a core_clk tree buffer at the tower's east side.
 
 The top's analysis assumes this bump pattern, which ``flow/bumps.py`` writes into
 ``signoff/kauai_dpd.power.toml`` from the top's grid, with ``BUMP_PITCH`` and
@@ -755,11 +765,11 @@ Scan
 Every flop is a scan flop, and the block has 20 chains. Each lane's four chains have
 their ports on the north edge above the lane, and the top's four chains and ``scan_en``
 on the east edge. Each chain stays in one clock domain, so no chain needed a lockup
-latch in run 12. The stitching script puts a ``DLLx1`` latch wherever a chain changes
+latch in run 13. The stitching script puts a ``DLLx1`` latch wherever a chain changes
 clock tree, and ``scan_chains.txt`` of each level counts them. Polarity is the relation
 of ``scan_out`` to what was shifted in, as the scan flush found it.
 
-.. list-table:: Chains, run 12
+.. list-table:: Chains, run 13
    :header-rows: 1
    :widths: 26 20 16 14 24
 
@@ -864,33 +874,28 @@ What the views leave out
 Open items
 ==========
 
-Run 12 ended SIGNOFF PASS for the lane and SIGNOFF FAIL for the top, so the block is not
-signed off. The top failed on two checks, which stand in ``signoff/pending`` with their
-figures:
+Run 13 ended SIGNOFF PASS at both levels, with 27 checks passed for the lane and 29 for
+the top, and ``signoff/pending`` was empty. Every own check passed too: flat timing, the
+clock checks of each level and across the levels, the ECO agreement (0 disagreements over
+2.0 ps), the cell checks, the scan flush of all 20 chains and the four-state reset check.
+Every self-test failed on its broken input, as it must. The release runs (``--release``)
+on the same build ended SIGNOFF PASS for the lane (28 passed) and for the top (30
+passed). The block is therefore signed off by run 13.
 
-- Hold in shift mode at FF, -8.3 ps, with 20 endpoints and 85.2 ps in all at the top and
-  36 endpoints and 99.8 ps in the flat run. The worst ten that the reports list are
-  paths from the held access read data (``acc_rdata``) into the APB read-data registers
-  (``apb_prdata``), a crossing that has no hold check in ``func``. While ``scan_en`` is
-  high these ``D`` pins carry nothing, as the first stages of the synchronizers do, so
-  the shift itself is not at risk, but the check fails as the constraints stand.
-- Slew at SS, 7 pins over the 320 ps limit, the worst at 364.4 ps (``place2394/A``), and
-  one pin at TT at 322.2 ps (``wire2750/A``).
+The three misses of run 12 are closed. The top's shift-mode hold at FF is +5.2 ps after
+the second shift-mode ECO round, no pin is over the 320 ps slew limit (the worst is
+285.9 ps at SS) now that the channels between lanes have no placement rows, and the flat
+run's setup at SS is +68.0 ps.
 
-The flat run also reports -40.8 ps of setup at SS into the FIFO core-reset synchronizers
-of lanes 2 and 3. The top's sign-off meets this crossing at the lanes' pins, 407 ps
-against its bound of half a lane_clk period (470.6 ps), and the lane's own part of the
-path is 86 ps against the lane's half. In the flat netlist the top's bound ends at the
-synchronizer inside the lane, so the whole path of 493 ps is held to the top's half
-alone, because the top SDC's bound names the lane_clk clocks rather than the lane pins.
-It stays open until that bound is written so that both levels and the flat run read the
-same half.
+One fault is left in the views, outside what sign-off reads. The top's SS Liberty view
+is wrong on core_clk (see Clock insertion). We have not traced the cause, and the view
+must be written again and read back before the chip times against it at SS.
 
 These figures rest on weaker ground than the rest, and the chip should keep margin on
 them:
 
-- the lane_clk insertion, where the lane's own check and the flat run differ by about 33
-  ps for a cause we have not traced
+- the lane_clk insertion, where the lane's own check and the flat run differ by 33.3 ps
+  at SS for a cause we have not traced
 - every path and power figure that touches an SRAM, since the SRAMs have only a typical
   view
 - the block's power, whose lanes are counted at the figure of the lane's own bench,
@@ -935,5 +940,8 @@ together.
 ``build/handoff/timing/timing.rst`` holds setup at SS and hold at SS, TT and FF in both
 modes for each level and for the flat run, and ``build/handoff/hold_buffers.txt`` the
 hold-buffer share of each level. ``make timing-excerpts`` renews the timing tables
-alone. Run 12 did not include ``make handoff``, so the views named in these notes were
-read from its build tree (``build/LEVEL/``), from which the hand-off copies them.
+alone. ``make handoff`` was run on run 13's build after ``make signoff`` had ended, and
+took about 12 minutes. The views named in these notes were read from the build tree
+(``build/LEVEL/``), and the hand-off's copies of the GDS, LEF, Liberty and netlist are
+identical to them. Its MANIFESTs name the checkout as 58e36ae-dirty, because the run's
+``--record`` had rewritten ``runs/signoff.csv``.
