@@ -164,6 +164,13 @@ netlist were not checked again after copying.
 Not run or not checked
 ----------------------
 
+- The top's own SS Liberty view, written for the chip and read by no check of the project or of sign-off, has
+  a core_clk max clock-tree arc of 175.2 ps below its min arc of 214.0 ps (rise), where the flat session's
+  sinks run from 238.1 to 292.9 ps. Its TT and FF views keep their order, and run 12's SS view did too. The
+  same script written again in a session of its own on run 13's database gave the same arcs, and
+  report_clock_latency in that session read 203.3 to 291.4 ps. The cause is not traced, and the integration
+  notes tell the chip to take the top's SS core_clk insertion from the flat figures until the view is
+  written again.
 - The third ECO round made no change at the top in this run, so the trunk re-route that it guards against was
   not met again here; its effect at the top rests on the trial on run 12's build.
 - Sign-off's DRC deck ran on a sample of windows, 36 of the lane's 105 and 113 of the top's 561, as it draws

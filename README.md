@@ -75,6 +75,10 @@ well, and each self-test failed on its broken input as it must. Three fixes afte
 - Flat timing reads the top SDC with `flat_netlist` set, so the top's half-period bound on the synchronized core
   reset stops at the lane pin and each lane copy's own bound holds the rest (run 12 read -40.8 ps flat).
 
+One fault is known in the hand-off views: the top's SS Liberty view gives core_clk a max clock-tree arc
+(175.2 ps) below its min (214.0 ps). No check reads that view, its cause is not traced, and the integration
+notes give the flat figures to use instead (doc/integration.rst, Clock insertion).
+
 The smallest margins are shift-mode hold (+2.8 ps in the lane at FF, +3.8 ps flat at SS) and the top's core_clk
 skew (54.8 ps against 60 ps).
 
