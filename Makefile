@@ -117,9 +117,9 @@ ABSTRACT_SOURCE := 6_final
 abstract_inputs := $(BUILD)/dpd_lane/$(ABSTRACT_SOURCE).odb $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(BUILD)/dpd_lane/6_final.spef)
 
 $(BUILD)/dpd_lane/stamps/abstract: $(abstract_inputs) FORCE
-	$(call stamp,dpd_lane,$^ $(dpd_lane_SDC) flow/load.tcl flow/abstract.tcl,$(place_settings))
+	$(call stamp,dpd_lane,$^ $(dpd_lane_SDC) flow/load.tcl flow/view_session.tcl flow/abstract.tcl,$(place_settings))
 
-$(BUILD)/dpd_lane/dpd_lane.lef $(BUILD)/dpd_lane/dpd_lane_SS.lib &: $(BUILD)/dpd_lane/stamps/abstract
+$(BUILD)/dpd_lane/dpd_lane.lef $(foreach corner,SS TT FF,$(BUILD)/dpd_lane/dpd_lane_$(corner).lib) &: $(BUILD)/dpd_lane/stamps/abstract
 	$(call run,dpd_lane,7_abstract_SS,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=SS $(OPENROAD) flow/abstract.tcl)
 	$(call run,dpd_lane,7_abstract_TT,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=TT $(OPENROAD) flow/abstract.tcl)
 	$(call run,dpd_lane,7_abstract_FF,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=FF $(OPENROAD) flow/abstract.tcl)
@@ -127,9 +127,9 @@ $(BUILD)/dpd_lane/dpd_lane.lef $(BUILD)/dpd_lane/dpd_lane_SS.lib &: $(BUILD)/dpd
 # TOP VIEWS
 # The top's own abstracts for the chip, from its routed database, one corner a session.
 $(BUILD)/kauai_dpd/stamps/abstract: $(BUILD)/kauai_dpd/6_final.odb $(BUILD)/kauai_dpd/6_final.spef FORCE
-	$(call stamp,kauai_dpd,$^ $(kauai_dpd_SDC) flow/abstract.tcl,$(place_settings))
+	$(call stamp,kauai_dpd,$^ $(kauai_dpd_SDC) flow/view_session.tcl flow/abstract.tcl,$(place_settings))
 
-$(BUILD)/kauai_dpd/kauai_dpd.lef $(BUILD)/kauai_dpd/kauai_dpd_SS.lib &: $(BUILD)/kauai_dpd/stamps/abstract
+$(BUILD)/kauai_dpd/kauai_dpd.lef $(foreach corner,SS TT FF,$(BUILD)/kauai_dpd/kauai_dpd_$(corner).lib) &: $(BUILD)/kauai_dpd/stamps/abstract
 	$(call run,kauai_dpd,7_abstract_SS,env ABSTRACT_SOURCE=6_final CORNER=SS $(OPENROAD) flow/abstract.tcl)
 	$(call run,kauai_dpd,7_abstract_TT,env ABSTRACT_SOURCE=6_final CORNER=TT $(OPENROAD) flow/abstract.tcl)
 	$(call run,kauai_dpd,7_abstract_FF,env ABSTRACT_SOURCE=6_final CORNER=FF $(OPENROAD) flow/abstract.tcl)

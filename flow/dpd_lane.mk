@@ -47,3 +47,7 @@ dpd_lane_SUPPLY_PIN_LAYER       := M6
 dpd_lane_PICTURE_UNITS := u_fifo=fifo u_capture=capture u_windows=windows corr=tables g_table=tables u_level=tables \
                           g_slot=slots dac_code=slots u_load=load
 dpd_lane_PICTURE_SIZE  := 700 1600
+
+# VIEW CHECK
+# Inputs whose setup and hold arcs make handoff compares with its own session
+dpd_lane_VIEW_PORTS := sym_in[0] sym_in[49] sym_valid cap_slot[0] cap_slot[4]

@@ -78,16 +78,52 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb
 	cp $(BUILD)/$(1)/6_final.v $$@
 endef
 
+# VIEW CHECK
+# Each Liberty view is read back against a session that loads the final layout with the view
+# writer's own settings (no driving cell, derates off, flow/view_session.tcl). Its clock-tree
+# arcs must be the earliest and the latest sink of their clock, lanes' insertion included, and
+# a few inputs' setup and hold arcs must match the session's. Both sides read the same
+# arrivals, so they differ only by rounding, at most 0.0012 ps on run 13's layout
+# (runs/14_views.rst). The tolerance of 0.5 ps is far above that and far below the faults
+# that the check is for (107 ps on core_clk at SS in release 1.0).
+VIEW_TOLERANCE_PS := 0.5
+view_check_inputs := flow/view_session.tcl flow/checks/view_check.tcl flow/checks/view_check.py
+
+# The check must fail on the SS view that release 1.0 wrote, whose core_clk max arc lies below
+# its min and whose lane clocks leave out the lanes' own insertion.
+.PHONY: view-check-selftest
+view-check-selftest: $(BUILD)/kauai_dpd/view_reference_SS.txt
+	@mkdir -p $(SELFTEST)
+	! $(CHECK_PYTHON) flow/checks/view_check.py --view tests/cases/kauai_dpd_SS_release_1_0.lib --reference $< \
+	  --block-view $(subst CORNER,SS,$(kauai_dpd_BLOCK_LIB)) --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	  --report $(SELFTEST)/view_check_release_1_0.txt > /dev/null
+	grep -Eq '^core_clk +rise .*FAIL: min above max' $(SELFTEST)/view_check_release_1_0.txt
+	grep -Eq '^lane_clk0 +rise .*FAIL: min is not the earliest sink' $(SELFTEST)/view_check_release_1_0.txt
+	@echo "view-check-selftest: the check failed on the release 1.0 view"
+
 # The abstract step writes the three corners' Liberty together, and the final stage the SPEF.
 # $(1) level, $(2) corner
 define corner_views
-$(HANDOFF)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_SS.lib
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/view_check_$(2).txt
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/$(1)_$(2).lib $$@
+	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/6_final.odb
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/6_final_$(2).spef
 	@mkdir -p $$(@D)
-	cp -L $(BUILD)/$(1)/6_final_$(2).spef $$@
+	cp -L $$< $$@
+
+$(BUILD)/$(1)/view_reference_$(2).txt: $(BUILD)/$(1)/$(1)_$(2).lib $(view_check_inputs) FORCE
+	$$(call run,$(1),9_view_reference_$(2),env ABSTRACT_SOURCE=6_final CORNER=$(2) VIEW_REFERENCE=$$@.part \
+	  $$(OPENROAD) flow/checks/view_check.tcl)
+	mv $$@.part $$@
+
+$(HANDOFF)/$(1)/view_check_$(2).txt: $(BUILD)/$(1)/view_reference_$(2).txt
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports
+	$(CHECK_PYTHON) flow/checks/view_check.py --view $(BUILD)/$(1)/$(1)_$(2).lib --reference $$< \
+	  $(if $($(1)_BLOCK_LIB),--block-view $(subst CORNER,$(2),$($(1)_BLOCK_LIB))) --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	  --report $(BUILD)/$(1)/reports/view_check_$(2).txt > /dev/null || \
+	  { grep -v 'pass$$$$' $(BUILD)/$(1)/reports/view_check_$(2).txt; exit 1; }
+	cp $(BUILD)/$(1)/reports/view_check_$(2).txt $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level)))\
@@ -102,18 +138,21 @@ manifest_row = printf '%s\t%s\t%s\t%s\t%s\n' "$(notdir $(1))" "$(2)" "$(3)" "$(4
 define level_manifest
 	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).gds,layout with the kit's cells merged (the kit's SRAMs have no layout and stay empty cells),$(BUILD)/$(1)/6_final.gds,$(BUILD)/$(1)/6_final.def)
 	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).lef,abstract LEF,$(BUILD)/$(1)/$(1).lef,$(BUILD)/$(1)/6_final.odb)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes,$(BUILD)/$(1)/$(1)_SS.lib,$(BUILD)/$(1)/6_final.odb with 6_final.spef and constraints/$(1)_func.sdc);)
-	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).v,final netlist with scan chains and without supply pins,$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/6_final.odb)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).spef,parasitics for $(corner). The kit has one extraction rule set so all three corners are one extraction (6_final.spef),$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/6_final.odb);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes,$(BUILD)/$(1)/$(1)_$(corner).lib,$(BUILD)/$(1)/6_final.odb with 6_final.spef and constraints/$(1)_func.sdc);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/view_check_$(corner).txt,check of the $(corner) view: clock-tree arcs against the earliest and latest sink and setup and hold arcs of a few inputs against the writer's own session,$(HANDOFF)/$(1)/view_check_$(corner).txt,$(BUILD)/$(1)/$(1)_$(corner).lib and $(BUILD)/$(1)/view_reference_$(corner).txt);)
+	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).v,final netlist with scan chains and without supply pins,$(BUILD)/$(1)/6_final.v,$(BUILD)/$(1)/6_final.odb)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).spef,parasitics for $(corner). The kit has one extraction rule set so all three corners are one extraction (6_final.spef),$(BUILD)/$(1)/6_final_$(corner).spef,$(BUILD)/$(1)/6_final.odb);)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc,self-contained SDC of the $(mode) mode at $(corner): write_sdc of the signed-off constraints/$(1)_$(mode).sdc with its port delays resolved on the clock arrivals of this corner,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc,$(BUILD)/$(1)/6_final.odb with 6_final_$(corner).spef);))
 	@$(call manifest_row,$(HANDOFF)/$(1)/cell_checks.txt,hold-buffer share against the 8% limit with the SLVT share and utilization,$(1)-cell-checks,$(BUILD)/$(1)/6_final.odb)
 endef
 
 level_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v cell_checks.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib view_check_$(corner).txt $(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)))
 
 $(foreach level,$(LEVELS),$(eval $(HANDOFF)/$(level)/MANIFEST: $(call level_files,$(level))))
+
+$(HANDOFF)/kauai_dpd/MANIFEST: view-check-selftest
 
 $(HANDOFF)/%/MANIFEST:
 	@echo "# $* hand-off views, written by make handoff (flow/handoff.mk)" > $@.part

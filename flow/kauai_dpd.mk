@@ -76,3 +76,9 @@ kauai_dpd_CHANNEL_MAX            := 10.0
 kauai_dpd_PICTURE_UNITS := u_lms_engine=engine u_capture_ctrl=capture u_obs_capture=observe u_apb_regs=apb \
                            u_core_ctrl=control u_table_push=push
 kauai_dpd_PICTURE_SIZE  := 1600 800
+
+# VIEW CHECK
+# Inputs whose setup and hold arcs make handoff compares with its own session, a few of each
+# interface. The reset ports reach only their synchronizers, which have a path delay bound.
+kauai_dpd_VIEW_PORTS := host_sym0[0] host_sym3[49] host_valid1 mon_data[0] mon_data[11] mon_valid \
+                        apb_paddr[2] apb_pwdata[31] apb_psel apb_penable apb_pwrite

@@ -110,7 +110,8 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final
 	$(foreach corner,SS TT FF,ln -sfn 6_final.spef $(BUILD)/$*/6_final_$(corner).spef;)
 	$(call run,$*,6_3_report,$(OPENROAD) flow/report.tcl)
 
-$(BUILD)/%/6_final.spef $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.spef $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v \
+  $(BUILD)/%/6_final_SS.spef $(BUILD)/%/6_final_TT.spef $(BUILD)/%/6_final_FF.spef: $(BUILD)/%/6_final.odb ;
 
 # GDS
 # The kit's SRAMs have no layout, so their cells stay empty.
