@@ -9,10 +9,11 @@ puts $report "corner $::env(CHECK_CORNER)"
 
 # PARASITIC COVERAGE
 # Drivers without parasitics are counted at the level and inside the blocks, so that a
-# SPEF whose names missed the netlist shows.
+# SPEF whose names missed the netlist shows. A driver whose network misses some of its
+# loads is listed with those loads indented below it, and both are counted.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set section ""
-set counts {level 0 block 0 partial 0 unloaded 0}
+set counts {level 0 block 0 partial 0 missed 0 unloaded 0}
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated} $line]} {
     set section unannotated
@@ -40,7 +41,9 @@ foreach line [split $annotation "\n"] {
       }
     }
     dict incr counts $where
-  } elseif {[string trim $line] ne "" && $section eq "partial"} {
+  } elseif {$section eq "partial" && [regexp {^  \S} $line]} {
+    dict incr counts missed
+  } elseif {$section eq "partial" && [regexp {^ \S} $line]} {
     dict incr counts partial
   }
 }
@@ -48,6 +51,7 @@ puts $report "level_parasitics [expr {$::env(CHECK_SPEF) eq "" ? "none" : $::env
 puts $report "unannotated_level_drivers [dict get $counts level]"
 puts $report "unannotated_block_drivers [dict get $counts block]"
 puts $report "partially_annotated_drivers [dict get $counts partial]"
+puts $report "loads_outside_parasitics [dict get $counts missed]"
 puts $report "unloaded_drivers [dict get $counts unloaded]"
 
 # SLACK

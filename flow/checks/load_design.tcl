@@ -34,18 +34,18 @@ proc read_parasitics {file {instance ""}} {
   sta::set_path_divider /
 }
 
-proc read_level_parasitics {} {
-  if {$::env(CHECK_SPEF) ne ""} {
-    read_parasitics $::env(CHECK_SPEF)
-  }
+# The level's SPEF must come first. A copy's SPEF then adds the block's half of each net
+# through a block pin to the level's network of that net, joined at the pin. Read after the
+# copies, the level's SPEF would replace those networks and leave the block's half out.
+# Every file is read once, because a second read of a copy's SPEF adds its caps again.
+if {$::env(CHECK_SPEF) ne ""} {
+  read_parasitics $::env(CHECK_SPEF)
 }
-
 foreach block $::blocks {
   if {$::env(CHECK_BLOCK_SPEF) ne ""} {
     read_parasitics $::env(CHECK_BLOCK_SPEF) [get_full_name $block]
   }
 }
-read_level_parasitics
 
 # PORT BUDGET REFERENCE
 # The top's sign-off reads each lane as a block, so its port delays count from the mean
@@ -176,7 +176,3 @@ if {[llength $blocks] && $::env(CHECK_BLOCK_SDC) ne ""} {
     puts "block exceptions [get_full_name $block] $count"
   }
 }
-
-# The SDC's port loads reach nets whose reduced parasitics were kept when the SDC asked for
-# an arrival, so the level's own parasitics are read again.
-read_level_parasitics

@@ -2,7 +2,7 @@ import argparse
 import sys
 
 REQUIRED = ("design", "mode", "corner", "level_parasitics", "unannotated_level_drivers", "unannotated_block_drivers",
-            "partially_annotated_drivers")
+            "partially_annotated_drivers", "loads_outside_parasitics")
 
 
 def read_report(path):
@@ -68,9 +68,14 @@ def main():
             notes.setdefault(f"the top was timed without parasitics ({level} drivers)", []).append(session)
         elif level:
             misses.append(f"{mode} {corner}: {level} drivers of the top have no parasitics")
+        # A net through a block pin is joined from both SPEFs at the pin. A driver whose network
+        # misses loads is timed as if those loads and their wire were not there. Without the
+        # top's SPEF every net through a block pin has the block's half alone.
         partial = int(values["partially_annotated_drivers"])
-        if partial:
-            notes.setdefault(f"{partial} drivers have parasitics on part of their net", []).append(session)
+        missed = int(values["loads_outside_parasitics"])
+        notes.setdefault(f"{partial} drivers have parasitics on part of their net", []).append(session)
+        if partial and values["level_parasitics"] != "none":
+            misses.append(f"{mode} {corner}: {partial} drivers miss {missed} of their loads in their parasitics")
 
     for mode in args.modes:
         for check, corners in (("setup", args.setup_corners), ("hold", args.hold_corners)):
