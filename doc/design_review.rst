@@ -270,3 +270,67 @@ runs/13_signoff.rst).
      - ``adapt``, ``align`` and ``workload``: all 512 samples of a capture read back
        and checked, exact in run 12; a gate that opened late or closed early failed
        them in a fault trial, met
+
+Review of the plan after release 1.0
+====================================
+
+One reading of the plan's section on the releases after 1.0 against the specification, the
+interface and the parts of the RTL, constraints and flow that the change touches. E1 to E4
+concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new held argument ``cmd_negate`` crosses from apb_clk to core_clk, but the
+       functional SDC bounds the held arguments by naming each register and the
+       sign-off configuration lists them in its qualified crossing. Unchanged, the path
+       would be timed as a synchronous 117.6 ps path with a hold check, and the
+       crossing check would find an unlisted crossing.
+     - serious
+     - the ECO's patch adds ``cmd_negate`` to ``apb_held`` in the functional SDC, and
+       the ECO's configuration adds it to the qualified command arguments
+     - the ECO's sign-off (crossings, exceptions, slack); open until the ECO's top is
+       signed off
+   * - E2
+     - The routed netlist has no carry-in on the scale stage, and inverting the error
+       alone gives ``-e - 1``, wrong on every tie (e = 1 at step 1 gives -1 for 0).
+     - serious
+     - invert the error bits with ``negate`` and add one after the shift on a tie of the
+       low ``step`` bits
+     - equivalence of the ECO's top against the patched RTL's synthesis and the
+       patched RTL; the ``negate`` run at steps 1, 2 and 11 with ties and both rails;
+       open until the ECO's top is signed off
+   * - E3
+     - The nearest clock leaf to the scale stage is gated by the LMS engine's clock
+       gate, which is off in the idle cycle in which the core copy of ``negate``
+       loads, so a negate batch would adapt with ``+e``.
+     - minor
+     - the core copy hangs on an ungated core_clk leaf of the register tree
+     - the ``negate`` run (a negate batch right after a core reset and after a batch
+       with ``negate`` 0, exact against the model); equivalence of clocks and next
+       states; open until the ECO's top is signed off
+   * - E4
+     - Goals on the cells added and nets re-routed, taken from the ECO netlist alone,
+       are overrun by the ECO's own timing rounds (26 cells and 52 nets at the top in
+       run 13).
+     - minor
+     - the goals come from a trial of the whole ECO flow with a stated margin
+     - open until the trial of the whole ECO flow
+   * - E5
+     - The views are written without a driving cell on the clock port, while the clock
+       check reads the SDC's driver, so a check of the arcs against the clock check's
+       figures fails a correct view (203.3 against 238.1 ps at the top's earliest
+       core_clk sink at SS).
+     - minor
+     - each view's arcs are compared with latencies taken by a session with the view
+       writer's own settings
+     - ``make handoff``'s view check on every view of both levels, largest difference
+       0.0012 ps against a tolerance of 0.5 ps, and its self-test, which fails on the
+       release 1.0 SS view; met in release 1.0.1 (runs/14_views.rst)

@@ -321,12 +321,16 @@ figures, so most of the difference is the port driver on the lane's clock net, w
 flat session appears to see only in part. We have not traced it further, so a DAC
 budget should take the lane's figure.
 
-The Liberty views state each clock's insertion as clock-tree arcs, timed without a port
-driver. Note that the top's view has no lane_clk register of its own, so its
-``lane_clkK`` arcs cover only the wire to the lane's pin (1.9 ps at SS). The DAC timing
-is in the output arcs of ``dac_codeK``.
+The Liberty views state each clock's insertion as a min and a max clock-tree arc on its
+pin, which are the earliest and the latest sink of that clock (flop, latch or SRAM clock
+pin). At the top a lane's registers count as sinks too, at the lane pin's arrival plus the
+lane view's own arcs. The views are written without a port driver and without the OCV
+derates, so their arcs lie below the clock check's figures above, which have the SDC's
+driver on the clock port (about 35 ps at the earliest top core_clk sink at SS).
+``make handoff`` reads every view back against a session with the writer's own settings
+and fails when an arc is more than 0.5 ps from its sink (see Hand-off views).
 
-.. list-table:: Clock-tree arcs of the Liberty views, rising edge, run 13, ps
+.. list-table:: Clock-tree arcs of the Liberty views, rising edge, release 1.0.1, ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -335,13 +339,21 @@ is in the output arcs of ``dac_codeK``.
      - TT
      - FF
    * - ``kauai_dpd``, ``core_clk``
-     - min 214.0, max 175.2 (wrong, see below)
+     - 214.0 to 282.3
      - 164.7 to 222.0
      - 136.8 to 190.9
+   * - ``kauai_dpd``, ``lane_clk0``
+     - 181.0 to 206.2
+     - 136.7 to 158.4
+     - 110.9 to 130.8
+   * - ``kauai_dpd``, ``lane_clk1`` to ``lane_clk3``
+     - 180.5 to 205.7
+     - 136.2 to 157.9
+     - 110.4 to 130.3
    * - ``kauai_dpd``, ``obs_clk``
-     - 77.2 to 89.5
-     - 59.9 to 71.3
-     - 50.1 to 60.9
+     - 77.2 to 104.5
+     - 60.0 to 77.0
+     - 50.1 to 61.3
    * - ``kauai_dpd``, ``apb_clk``
      - 209.4 to 228.0
      - 171.2 to 186.5
@@ -355,10 +367,12 @@ is in the output arcs of ``dac_codeK``.
      - 134.8 to 156.5
      - 109.0 to 128.8
 
-The top's SS view of run 13 is wrong on core_clk. Its maximum arc (175.2 ps) lies below
-its minimum arc (214.0 ps) and far below the latest core_clk sink of the flat session
-(292.9 ps), while the TT and FF views keep their order. Until the view is written again,
-the chip should take the top's core_clk insertion at SS from the flat figures above.
+The top's core_clk max at SS is the latest register of lane 1, and its obs_clk max at every
+corner is the obs SRAM's write clock. At TT and FF the latest core_clk sink is a top
+register. Release 1.0 wrote the top's view with the tool's own arcs, which stop at a lane
+pin and leave out the SRAM write clocks, so its SS core_clk pair was out of order (min
+214.0, max 175.2), its lane clock arcs were 1.4 to 1.9 ps at every corner and its obs_clk
+max was 89.5 ps at SS. The lane's views were right and are unchanged (runs/14_views.rst).
 
 Port budgets
 ============

@@ -75,9 +75,9 @@ well, and each self-test failed on its broken input as it must. Three fixes afte
 - Flat timing reads the top SDC with `flat_netlist` set, so the top's half-period bound on the synchronized core
   reset stops at the lane pin and each lane copy's own bound holds the rest (run 12 read -40.8 ps flat).
 
-One fault is known in the hand-off views: the top's SS Liberty view gives core_clk a max clock-tree arc
-(175.2 ps) below its min (214.0 ps). No check reads that view, its cause is not traced, and the integration
-notes give the flat figures to use instead (doc/integration.rst, Clock insertion).
+No hand-off fault is open. Release 1.0 had one: the top's Liberty views gave wrong clock-tree arcs, at SS a
+core_clk max (175.2 ps) below its min (214.0 ps). Release 1.0.1 writes the arcs again from the sinks' own
+latencies, and `make handoff` reads every view back (see Release).
 
 The smallest margins are shift-mode hold (+2.8 ps in the lane at FF, +3.8 ps flat at SS) and the top's core_clk
 skew (54.8 ps against 60 ps).
@@ -100,11 +100,12 @@ team.
 | --- | --- | --- | --- |
 | GDS | LEVEL.gds | build/LEVEL/6_final.gds | the final DEF with the kit's cell GDS (SRAM cells empty) |
 | LEF abstract | LEVEL.lef | build/LEVEL/LEVEL.lef | 6_final.odb |
-| Liberty at SS, TT and FF | LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib | build/LEVEL/LEVEL.lef | 6_final.odb and its SPEF, one corner a session, no driving cell, scan_en free |
-| netlist with scan | LEVEL.v | build/LEVEL/6_final.odb | the final stage |
-| SPEF | LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef | build/LEVEL/6_final.odb | one extraction, since the kit has one rule set |
+| Liberty at SS, TT and FF | LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib | build/LEVEL/LEVEL_CORNER.lib | 6_final.odb and its SPEF, one corner a session, no driving cell, scan_en free, clock-tree arcs from the sinks' latencies |
+| netlist with scan | LEVEL.v | build/LEVEL/6_final.v | the final stage |
+| SPEF | LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef | build/LEVEL/6_final_CORNER.spef | one extraction, since the kit has one rule set |
 | SDC of both modes | LEVEL_func_SS.sdc to LEVEL_shift_FF.sdc | handoff | constraints/LEVEL_MODE.sdc read on 6_final.odb with the corner's Liberty and SPEF |
 | hold-buffer share | LEVEL/cell_checks.txt, hold_buffers.txt | LEVEL-cell-checks | 6_final.odb |
+| view check | LEVEL/view_check_SS.txt, _TT, _FF | build/handoff/LEVEL/view_check_CORNER.txt | the level's Liberty view and a session with the writer's settings |
 | timing at three corners | timing/timing.rst | timing-excerpts | one session a level, mode and corner, and the flat timing run |
 
 The SDC in constraints/ sources the sign-off helper, whose port delays count from the register nearest the mean
