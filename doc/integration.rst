@@ -18,7 +18,9 @@ empty at the start. They come from its sign-off reports
 ``make checks`` (``clock_check.txt`` and ``cell_checks.txt`` of each level,
 ``build/flat/clock_hierarchy.txt`` and ``build/flat/flat_timing.txt``), from the scan
 reports (``scan_chains.txt`` and ``scan_flush.txt`` of each level) and from the LEF and
-Liberty views.
+Liberty views. The views, the flat timing run and the clock checks of the top are from
+run 14, which built release 1.0.1 (commit 86951f7) on a copy of run 13's build with
+the layout unchanged, and the tables that carry them say so.
 
 Clocks
 ======
@@ -188,10 +190,12 @@ Clock insertion
 Insertion is the rising-edge arrival at a register or SRAM clock pin, counted from the
 block's clock pin with the port driver of the SDC. The top's figures come from a flat
 session with each lane's own extraction, and the lane's from the lane alone. All are
-nominal, without the 5% OCV derate. The limits are the specification's (595 ps for
+nominal, without the 5% OCV derate. Release 1.0.1 corrected how the flat session reads
+the two extractions (see Timing), which moved the lanes' registers as seen from the top's
+pins, so the top's tables below are run 14's. The lane's are run 13's and did not change. The limits are the specification's (595 ps for
 core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
 
-.. list-table:: Insertion from the top's pins, run 13, ps
+.. list-table:: Insertion from the top's pins, run 14, ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -208,17 +212,17 @@ core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
      - 200.1 to 211.8
      - 160.9 to 171.9
    * - ``core_clk``, registers of the four lanes
-     - 225.1 to 294.4
-     - 162.8 to 216.1
-     - 129.1 to 173.2
+     - 264.8 to 302.8
+     - 193.5 to 222.6
+     - 154.4 to 178.8
    * - ``core_clk``, both levels together
-     - 225.1 to 294.4
-     - 162.8 to 229.7
-     - 129.1 to 195.1
+     - 238.1 to 302.8
+     - 179.1 to 229.7
+     - 146.4 to 195.1
    * - ``lane_clkK``, registers of lane K
-     - 178.3 to 195.7
-     - 130.8 to 145.9
-     - 102.8 to 117.8
+     - 215.1 to 233.7
+     - 156.8 to 172.6
+     - 123.7 to 139.4
    * - ``obs_clk``, registers and the obs SRAM write clock
      - 106.4 to 130.3
      - 76.9 to 91.5
@@ -232,7 +236,7 @@ core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
      - 185.0 to 194.5
      - 159.0 to 167.4
 
-.. list-table:: Skew, run 13, ps
+.. list-table:: Skew, run 14, ps
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -252,14 +256,14 @@ core_clk and lane_clk, 350 ps for obs_clk and apb_clk).
      - 7.4
      - 60
    * - ``core_clk`` across both levels
-     - 69.3
-     - 67.0
-     - 65.9
+     - 64.7
+     - 50.7
+     - 48.6
      - 100
    * - ``lane_clkK`` in lane K
      - 17.4
-     - 15.1
      - 15.0
+     - 14.9
      - 80
    * - ``obs_clk``
      - 23.9
@@ -278,7 +282,7 @@ own clock gate, beside the registers that launch into it. The clock check lists 
 SRAM clock pin against the latest of those registers, and a negative figure below means
 that the SRAM pin comes first.
 
-.. list-table:: SRAM clock pin less its latest launching register, run 13, ps
+.. list-table:: SRAM clock pin less its latest launching register, runs 13 and 14, ps
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -314,12 +318,10 @@ The lane alone, from its own pins, gives these figures:
      - 154.2 to 169.2
      - 121.3 to 136.2
 
-As in run 12, the lane's own check gives 33.3 ps more on lane_clk at SS than the flat
-session gives for the same registers from the top's pin (23.4 ps at TT and 18.5 ps at
-FF). The lane's Liberty arcs, timed without a port driver, lie close to the flat
-figures, so most of the difference is the port driver on the lane's clock net, which the
-flat session appears to see only in part. We have not traced it further, so a DAC
-budget should take the lane's figure.
+From the top's pins the lane_clk registers come 3.5 to 4.7 ps later at SS than in the
+lane's own check, which is the top's short wire from each lane_clk port to its lane pin.
+Until release 1.0.1 the flat session read 33.3 ps less, because it timed the lane_clk net
+into the lane's root buffers without the lane's wire (see Timing).
 
 The Liberty views state each clock's insertion as a min and a max clock-tree arc on its
 pin, which are the earliest and the latest sink of that clock (flop, latch or SRAM clock
@@ -453,8 +455,9 @@ Two ports need more than the budget:
 - Host words. The host SerDes must launch each word so that it reaches the pins between
   265 and 690 ps after the core_clk edge at the block's pin at SS (203 to 628 at TT, 169
   to 594 at FF). The host registers sit inside the lanes, whose core_clk registers
-  arrive at 225.1 to 294.4 ps at SS. The lanes meet hold at their own registers, and the
-  top puts no hold buffer on the host paths.
+  arrive at 264.8 to 302.8 ps at SS. The lanes meet hold at their own registers, and the
+  top puts no hold buffer on the host paths. In shift mode the flat run misses hold on
+  nine host paths at FF by up to 2.4 ps (see Timing).
 - DAC codes. No lane_clk register sits in the top, so the 375 ps count from the
   lane_clkK pin and include the lane's whole insertion. At the pins the codes change
   between 378 and 452 ps after the lane_clk edge at SS (273 to 323 at TT, 212 to 252 at
@@ -474,7 +477,7 @@ synchronized core reset, because in the flat netlist that bound would reach past
 lane pin to the synchronizer inside the lane. Each lane copy's own one-period bound then
 holds the whole crossing (504.9 ps against 923.1 ps at SS).
 
-.. list-table:: Worst slack, run 13, ps
+.. list-table:: Worst slack, sign-off of run 13 and flat run of run 14, ps
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -514,22 +517,44 @@ holds the whole crossing (504.9 ps against 923.1 ps at SS).
      - 12.2
      - 5.2
    * - flat, ``func``
-     - 68.0
+     - 71.7
      - not run
      - not run
-     - 15.5
-     - 10.9
-     - 5.1
+     - 11.1
+     - 7.8
+     - 4.7
    * - flat, ``shift``
-     - 3635.1
+     - 3636.3
      - not run
      - not run
-     - 3.8
-     - 7.5
-     - 5.1
+     - -0.6
+     - 2.5
+     - -2.4
 
-Every slack of both levels and of the flat run is positive. Hold buffers take 1.17% of
-the lane's standard-cell area and 2.51% of the top's own, against 8% at each level.
+Every slack of both levels is positive, and so is every flat slack in functional mode.
+The flat run misses shift-mode hold at SS (1 endpoint, -0.6 ps) and at FF (9
+endpoints, -2.4 ps, -8.7 ps in all). The paths run from ``host_sym3`` and ``host_sym1``
+through the lane pins into the ``u_fifo.memory`` registers of lanes 3 and 1. The top's
+core_clk wire to ``u_lane3`` takes 26.7 ps and arrives with 85 ps of slew at FF, which
+slows the lane's root clock buffer by 13 ps, but the lane's view gives ``sym_in``
+scalar hold times, so neither level's own run can see it. Release 1.0.1 changes no
+layout, so these misses stand (``signoff/pending``). A tester that launches host data in
+shift mode should hold it at least 2.4 ps past the scan clock edge at the block's pins.
+Hold buffers take 1.17% of the lane's standard-cell area and 2.51% of the top's own,
+against 8% at each level.
+
+Until release 1.0.1 every flat session printed "2396 drivers have parasitics on part of
+their net". The flat session links both netlists and reads two SPEFs: the top's, which
+ends each net at the lane's pin, and the lane's, read once a copy under its instance
+name, which starts each port net at that pin. The timer keeps one parasitic network for
+such a net, and a top SPEF read after the lanes' replaces it with the top's half alone.
+The session read the lanes first, so all 1176 nets through a lane pin (288 top drivers
+into the lanes, clocks included, and 888 lane drivers out of them) lacked the lane's
+half, and the count took those drivers together with the 1220 loads that their networks
+missed. A lane's output driver was timed with no wire at all, and the lane_clk net
+reached each lane's root buffers with 17 to 19 ps of slew instead of 58 to 69 ps at SS.
+The session now reads the top's SPEF first and each copy's after it, each file once, no
+driver is partly annotated, and a partly annotated driver is a miss (runs/14_views.rst).
 
 The lane's views
 ----------------
@@ -888,28 +913,29 @@ What the views leave out
 Open items
 ==========
 
-Run 13 ended SIGNOFF PASS at both levels, with 27 checks passed for the lane and 29 for
-the top, and ``signoff/pending`` was empty. Every own check passed too: flat timing, the
-clock checks of each level and across the levels, the ECO agreement (0 disagreements over
-2.0 ps), the cell checks, the scan flush of all 20 chains and the four-state reset check.
-Every self-test failed on its broken input, as it must. The release runs (``--release``)
-on the same build ended SIGNOFF PASS for the lane (28 passed) and for the top (30
-passed). The block is therefore signed off by run 13.
+Release 1.0.1 (commit 86951f7) changes no layout. Run 14 built it on a copy of run 13's
+build, where make redid the views, the checks and both sign-off runs. Both ended SIGNOFF
+PASS (28 checks passed for the lane, 30 for the top), and so did their release runs
+(``--release``). Every own check passed but flat timing: the clock checks of each level
+and across the levels, the ECO agreement, the cell checks, the scan flush of all 20
+chains, the four-state reset check and the view check of all six views. Every self-test
+failed on its broken input, as it must.
 
-The three misses of run 12 are closed. The top's shift-mode hold at FF is +5.2 ps after
-the second shift-mode ECO round, no pin is over the 320 ps slew limit (the worst is
-285.9 ps at SS) now that the channels between lanes have no placement rows, and the flat
-run's setup at SS is +68.0 ps.
+Flat timing misses shift-mode hold by 2.4 ps at FF (9 endpoints) and 0.6 ps at SS (1
+endpoint), on host paths into the FIFO registers of lanes 1 and 3 (see Timing). Release
+1.0's flat pass rested on nets that the flat session read only in part. The fix needs
+more hold margin on the lane's ``sym_in`` pins in shift mode, as the lane keeps on its
+DAC pins, and so a new layout of both levels. The block is therefore signed off by the
+sign-off command at both levels, but not by the project's own flat check.
 
-One fault is left in the views, outside what sign-off reads. The top's SS Liberty view
-is wrong on core_clk (see Clock insertion). We have not traced the cause, and the view
-must be written again and read back before the chip times against it at SS.
+No fault is left in the views. Release 1.0 wrote the top's Liberty views with wrong
+clock-tree arcs, at SS a core_clk max below its min and at every corner lane clock arcs
+that stopped at the lane pins. Release 1.0.1 writes them from the sinks' own latencies,
+and ``make handoff`` reads every view back (see Clock insertion and Hand-off views).
 
 These figures rest on weaker ground than the rest, and the chip should keep margin on
 them:
 
-- the lane_clk insertion, where the lane's own check and the flat run differ by 33.3 ps
-  at SS for a cause we have not traced
 - every path and power figure that touches an SRAM, since the SRAMs have only a typical
   view
 - the block's power, whose lanes are counted at the figure of the lane's own bench,
@@ -950,12 +976,18 @@ together.
        constraints with the port delays resolved on that corner's clock arrivals
    * - ``cell_checks.txt``
      - hold-buffer share against 8%, SLVT share and utilization
+   * - ``view_check_SS.txt``, ``_TT``, ``_FF``
+     - each Liberty view read back: its clock-tree arcs against its clocks' earliest
+       and latest sinks, and a few inputs' setup and hold arcs, against a session with
+       the writer's own settings, within 0.5 ps
 
 ``build/handoff/timing/timing.rst`` holds setup at SS and hold at SS, TT and FF in both
 modes for each level and for the flat run, and ``build/handoff/hold_buffers.txt`` the
 hold-buffer share of each level. ``make timing-excerpts`` renews the timing tables
-alone. ``make handoff`` was run on run 13's build after ``make signoff`` had ended, and
-took about 12 minutes. The views named in these notes were read from the build tree
-(``build/LEVEL/``), and the hand-off's copies of the GDS, LEF, Liberty and netlist are
-identical to them. Its MANIFESTs name the checkout as 58e36ae-dirty, because the run's
-``--record`` had rewritten ``runs/signoff.csv``.
+alone. ``make handoff`` fails when a view check fails, and its self-test must fail on
+the top's SS view of release 1.0 (an excerpt in ``tests/cases``). It was run in run 14
+on the release commit after ``make signoff`` had ended, and took 9 minutes. Every view
+check passed, with at most 0.0012 ps between a view and its session. The views named in
+these notes were read from the build tree (``build/LEVEL/``), and the hand-off's copies
+of the GDS, LEF, Liberty and netlist are identical to them. Its MANIFESTs name the
+checkout as 86951f7.

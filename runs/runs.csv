@@ -28,3 +28,5 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 21,kauai_dpd,2,clean make signoff: detailed route and ECO at three corners,7105,945,51.0,84.0,0,-8.3,0,0,8.9,2248,12_closure.rst
 22,dpd_lane,2,clean make signoff: detailed route and three ECO rounds,34480,4138,48.2,18.5,0,2.8,0,0,10.2,3365,13_signoff.rst
 23,kauai_dpd,2,clean make signoff: detailed route and three ECO rounds,6865,882,51.0,83.9,0,5.2,0,0,9.2,1791,13_signoff.rst
+24,dpd_lane,2,release 1.0.1: views and own checks again on run 13's layout,34480,4138,48.2,18.5,0,2.8,0,0,10.2,,14_views.rst
+25,kauai_dpd,2,release 1.0.1: views and own checks again on run 13's layout,6865,882,51.0,83.9,0,5.2,0,0,9.2,2221,14_views.rst

@@ -12,15 +12,19 @@ The routed top of run 13 (runs/13_signoff.rst, fill left out): the four lanes (h
 in the north strip and their DAC pins in the south strip, and the SRAM tower with the top's own logic in the west.
 The channels between lanes carry wires only.
 
-**Both levels are signed off.** In run 13, one uninterrupted `make signoff` from a clean checkout of commit
-58e36ae, dpd_lane and kauai_dpd each ended SIGNOFF PASS and every own check passed. Their release runs passed
-too, and release 1.0 is that commit (see Release).
+**Both levels end SIGNOFF PASS, but the block misses the project's own flat timing check.** Release 1.0.1
+(commit 86951f7, run 14) corrected the hand-off views and the flat check's reading of the parasitics, and
+changes no layout. With each net through a lane pin read whole, flat shift-mode hold misses by 2.4 ps at FF (9
+endpoints) and 0.6 ps at SS (1 endpoint), from host_sym into two lanes' FIFO registers (signoff/pending).
+Release 1.0's flat pass had rested on nets that were read in part. Release 1.1, the monitor polarity ECO, is not
+built or signed off yet (see Release).
 
 ## Targets and results
 
 Every routed figure is from run 13, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 commit 58e36ae with build/ starting empty (runs/13_signoff.rst). The sign-off figures are in runs/signoff.csv.
-Later commits changed documents and run records only.
+Run 14 built release 1.0.1 on a copy of that build with the layout unchanged, and its corrected flat reading
+moved the flat and clock-check figures marked run 14 (runs/14_views.rst).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -33,12 +37,12 @@ Later commits changed documents and run records only.
 | outline | 2:1 | die 326.16 x 163.08 um (53,190 um2), lane 63.07 x 143.64 um (9,060 um2); goals 53,191 and 9,060 met | sign-off goals, run 13 |
 | lane utilization | 50% start | 49.4% floorplan, 48.2% routed | cell checks, run 13 |
 | top utilization | 52% start | 53.7% of its logic band at floorplan, 51.0% routed | cell checks, run 13 |
-| setup at SS, extracted, 5% OCV | met | lane +18.5 ps; top +83.9 ps; flat +68.0 ps | sign-off and flat timing, run 13 |
-| hold at SS, TT, FF, functional mode | met | lane +14.9, +8.4, +5.1 ps; top +23.0, +12.2, +5.2 ps; flat +15.5, +10.9, +5.1 ps | sign-off and flat timing, run 13 |
-| hold in shift mode | met | lane +14.9, +8.4, +2.8 ps; top +11.4, +12.2, +5.2 ps; flat +3.8, +7.5, +5.1 ps | sign-off and flat timing, run 13 |
-| clock insertion at SS | core_clk, lane_clkN 595 ps; obs_clk, apb_clk 350 ps | core_clk 294.4 ps, lane_clkN 195.7 ps, obs_clk 130.3 ps, apb_clk 243.5 ps | clock check, run 13 |
-| skew at SS | 80 ps a domain and level, core_clk 60 ps | top core_clk 54.8 ps, lanes 10.3 ps; lane_clk 17.4 ps | clock check, run 13 |
-| core_clk skew across levels | 100 ps | 69.3 ps SS, 67.0 ps TT, 65.9 ps FF | clock check, run 13 |
+| setup at SS, extracted, 5% OCV | met | lane +18.5 ps; top +83.9 ps; flat +71.7 ps | sign-off, run 13; flat timing, run 14 |
+| hold at SS, TT, FF, functional mode | met | lane +14.9, +8.4, +5.1 ps; top +23.0, +12.2, +5.2 ps; flat +11.1, +7.8, +4.7 ps | sign-off, run 13; flat timing, run 14 |
+| hold in shift mode | met | lane +14.9, +8.4, +2.8 ps; top +11.4, +12.2, +5.2 ps; flat **-0.6, +2.5, -2.4 ps (missed)** | sign-off, run 13; flat timing, run 14 |
+| clock insertion at SS | core_clk, lane_clkN 595 ps; obs_clk, apb_clk 350 ps | core_clk 302.8 ps, lane_clkN 233.7 ps, obs_clk 130.3 ps, apb_clk 243.5 ps | clock check, run 14 |
+| skew at SS | 80 ps a domain and level, core_clk 60 ps | top core_clk 54.8 ps, lanes 10.3 ps; lane_clk 17.4 ps | clock check, run 14 |
+| core_clk skew across levels | 100 ps | 64.7 ps SS, 50.7 ps TT, 48.6 ps FF | clock check, run 14 |
 | hold buffers | under 8% of cell area, each level | lane 1.17% (666 cells, 48.6 um2), top 2.51% (303 cells, 22.2 um2) | cell checks, run 13 |
 | SLVT share | at most 28% of cells | lane 10.19%, top 9.18%, block 10.14% | cell checks, run 13 |
 | static IR drop | lane 1%, top 2% | lane 0.26%; top VDD 1.36%, VSS 1.15% | sign-off, run 13 |
@@ -63,30 +67,32 @@ registered enable, and the SRAM ports select on registered state. The outline di
 
 ## Status
 
-Run 13 rebuilt both levels in one uninterrupted `make signoff` from a clean checkout, and both sign-off runs
-ended SIGNOFF PASS (27 items passed at the lane, 29 at the top) with nothing pending. Every own check passed as
-well, and each self-test failed on its broken input as it must. Three fixes after run 12 closed its misses
-(runs/13_signoff.rst):
+Release 1.0.1 changes no layout, so run 13's layout stands. Run 14 built release 1.0.1 (commit 86951f7) on a copy
+of run 13's build, where make redid the views, the own checks and both sign-off runs. Both sign-off runs ended
+SIGNOFF PASS (28 items passed at the lane, 30 at the top), and so did their release runs. Every own check passed
+but flat timing, and each self-test failed on its broken input as it must (runs/14_views.rst).
 
-- The channels between lanes have no placement rows, so the timing-driven placer no longer buffers APB read
-  data there. Run 12 had seven slew pins up to 364.4 ps, and run 13's worst is 285.9 ps.
-- A third ECO round repairs shift-mode hold again after the functional round, whose route had moved the apb_clk
-  trunk in run 12 (-8.3 ps at FF). In run 13 it changed 2 lane cells and none at the top.
-- Flat timing reads the top SDC with `flat_netlist` set, so the top's half-period bound on the synchronized core
-  reset stops at the lane pin and each lane copy's own bound holds the rest (run 12 read -40.8 ps flat).
+- The flat check had read the lanes' SPEF before the top's, so every net through a lane pin lost the lane's half.
+  It now reads the top's first. With the nets whole, flat shift-mode hold misses by 2.4 ps at FF (9 endpoints)
+  and 0.6 ps at SS (1 endpoint) from host_sym into the FIFO registers of lanes 1 and 3, since the lane's view
+  gives sym_in scalar hold times and hides the 85 ps of clock slew at its core_clk pin. The fix needs hold margin
+  on the lane's sym_in pins in shift mode and a new layout of both levels, so the miss stands in signoff/pending.
+- No hand-off fault is open. Release 1.0 wrote the top's Liberty views with wrong clock-tree arcs (at SS a
+  core_clk max of 175.2 ps below its min of 214.0 ps, and lane clock arcs that stopped at the lane pins). Release
+  1.0.1 writes them from the sinks' own latencies, and `make handoff` reads every view back.
 
-No hand-off fault is open. Release 1.0 had one: the top's Liberty views gave wrong clock-tree arcs, at SS a
-core_clk max (175.2 ps) below its min (214.0 ps). Release 1.0.1 writes the arcs again from the sinks' own
-latencies, and `make handoff` reads every view back (see Release).
+The smallest margins left are functional hold in the flat run (+4.7 ps at FF), lane shift-mode hold at FF
+(+2.8 ps) and the top's core_clk skew (54.8 ps against 60 ps).
 
-The smallest margins are shift-mode hold (+2.8 ps in the lane at FF, +3.8 ps flat at SS) and the top's core_clk
-skew (54.8 ps against 60 ps).
+Release 1.1, the monitor polarity ECO, is under way: its patch, model, bench and ECO netlist exist and its
+function checks pass in CI, but its top is not built or signed off (see Release).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the lane and then on the top, and runs the
 project's own checks with their self-tests: flat timing, clock insertion and skew, the ECO's agreement with
 sign-off, hold-buffer and SLVT shares and utilization (flow/checks.mk), and the scan flush and four-state reset
-simulation (flow/gatesim.mk). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that
-moves the main figures.
+simulation (flow/gatesim.mk). It then builds the ECO's top of release 1.1, signs it off and runs the own checks
+on it (flow/negate.mk). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
+the main figures.
 
 ## Hand-off
 
@@ -116,9 +122,27 @@ pin, which rest on the lane's Liberty view.
 
 ## Release
 
-Release 1.0 is commit 58e36ae. Run 13 built and signed it off from a clean checkout, and
-`signoff run --release` on run 13's build then gave SIGNOFF PASS for dpd_lane (28 items passed) and for kauai_dpd
-(30 passed). The commits after it add run 13's record, runs/signoff.csv as the run wrote it, and documents.
+| release | commit | signed off by | what changed |
+| --- | --- | --- | --- |
+| 1.0 | 58e36ae | run 13: clean `make signoff`, SIGNOFF PASS at both levels, every own check passed; `--release` PASS (28 and 30) | first release |
+| 1.0.1 | 86951f7 | run 14: `make signoff` on run 13's build, SIGNOFF PASS at both levels (28 and 30), flat timing missed; `--release` PASS (28 and 30); `make handoff` with every view check passed | views and flat check; no layout change |
+| 1.1 | none yet | not signed off | monitor polarity bit, as an ECO on the 1.0.1 top |
+
+Release 1.0.1 corrects the hand-off views and changes no layout or RTL. The view writer writes each Liberty
+view's clock-tree arcs again from the sinks' own latencies (flow/abstract.tcl), and `make handoff` reads every
+view back against a session with the writer's settings and fails on a wrong arc (flow/checks/view_check.tcl and
+.py, self-test on release 1.0's SS view in tests/cases). The lane's views came out byte for byte as in 1.0, so
+the top's sign-off, which reads them, needed no new layout, and runs/14_views.rst lists their sha256 before and
+after. The MANIFEST names each view's own make target. The flat timing check now reads every net through a lane
+pin whole, which shows the shift-mode hold miss above (signoff/pending). Release 1.0.1 was built on a copy of run
+13's build and not from an empty one, because its layout stages have release 1.0's inputs.
+
+Release 1.1 adds ALIGN bit 17, `negate`, as a functional ECO on the routed 1.0.1 top (doc/plan.rst, Release 1.1).
+Its RTL, model, bench, vector and constraint changes are eco/negate.patch, which make applies to a copy of the
+sources (build/eco/src), so that the 1.0.1 sources still build the 1.0.1 databases. Its sign-off configuration is
+signoff/kauai_dpd_eco.toml, and CI runs its lock, design, bench, coverage and mutants. The ECO stage
+(flow/negate_eco.py with flow/negate_eco_netlist.py) is written and tried, but the ECO's top has not been through
+the timing rounds and sign-off, so 1.1 has no release commit yet.
 
 ## Tools
 
@@ -133,7 +157,7 @@ make ci
 ```
 
 This is what `.ci/run` calls. It runs the model's own check, the bench of each level on the RTL with its
-coverage and mutants, the lane through global placement with the floorplan and scan check and
+coverage and mutants, the same for the patched sources of release 1.1, the lane through global placement with the floorplan and scan check and
 `signoff run --early`, and the top's early sign-off on its synthesized netlist with the lane's placed views
 (about 15 to 23 minutes). `make kauai_dpd-gds` builds both levels to GDS into build/, and `make signoff` adds
 the sign-off runs and the own checks (2 hours 7 minutes on 8 threads in run 13).
