@@ -177,3 +177,4 @@ include flow/gatesim.mk
 include flow/signoff.mk
 include flow/ci.mk
 include flow/handoff.mk
+include flow/negate.mk

@@ -642,6 +642,13 @@ Fields
      - RW
      - 0
      - core cycle parity of the records
+   * - ALIGN0 to 3
+     - 17
+     - ``negate``
+     - RW
+     - 0
+     - monitor polarity of lane L. The batch adapts with ``-e`` when it is set.
+       Release 1.1 only. In release 1.0.1 the bit reads 0 and writes are ignored.
    * - FLAGS
      - 3:0
      - ``underflow``
@@ -731,7 +738,7 @@ command.
      - 512 records of the lane into the capture SRAM and 512 samples into the obs SRAM
    * - 2
      - BATCH
-     - lane, STEP, ``align_offset`` of the lane's ALIGN
+     - lane, STEP, ``align_offset`` and ``negate`` of the lane's ALIGN
      - LMS update of the lane's master table from the SRAMs as they are
    * - 3
      - PUSH
@@ -783,12 +790,15 @@ set by ``T`` and ``cap_phase``.
 Batch
 -----
 
-With ``A`` = ``align_offset`` and ``step`` from the command, for ``k`` = 0 to
+With ``A`` = ``align_offset``, ``step`` and ``negate`` from the command, for ``k`` = 0 to
 ``511 - A`` in order:
 
 #. Take record ``k`` and sample ``k + A``. Skip the record unless both are valid.
 #. Scale the error ``e`` (signed ``mon_data``) with rounding to nearest, ties upward:
-   ``u = (e + 2^(step-1)) >>> step``, computed in 13 bits.
+   ``u = (e + 2^(step-1)) >>> step``, computed in 13 bits. With ``negate`` set, ``-e``
+   takes the place of ``e``: ``u = (-e + 2^(step-1)) >>> step``, where ``-(-2048)`` is
+   2048 exactly. The rounding of ties stays upward, so ``e`` = 1 at step 1 gives
+   ``u`` = 0 with ``negate`` set and 1 without.
 #. For each existing segment ``s`` in ascending order, add ``u`` to field ``s`` of
    master entry ``index_s`` of lane L and saturate to ``[-2^19, 2^19 - 1]``.
 
@@ -943,8 +953,9 @@ testbench.
      - ``adapt``
    * - write to STEP, CAP_SLOT, LOAD, ALIGN or MSEL while busy
      - accepted. The running command keeps the values of its CMD write, and the new
-       values are used from the next command or window access on.
-     - ``adapt``
+       values are used from the next command or window access on. This holds for
+       ``negate`` as for ``align_offset``.
+     - ``adapt``, ``negate`` (release 1.1)
    * - FLAGS bit set by an event in the cycle of its RW1C clear
      - the set wins and the bit reads 1
      - ``flags``

@@ -718,3 +718,66 @@ Two cases need more than the sign-off measure:
   paths, and its hold-buffer budget is kept for the SRAMs.
 
 Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+Release 1.1: monitor polarity
+=============================
+
+Release 1.1 adds the per-lane ``negate`` bit of the Kauai-DPD interface (ALIGN bit 17),
+which makes a batch adapt with ``-e``, because the sign of the monitor's error depends
+on how each lane's DAC slice reaches the monitor. It is a functional ECO on the routed
+1.0.1 top. The 1.0.1 sources stay as they are, so make still builds the 1.0.1
+databases, and the RTL, model, bench, vector and constraint changes are
+``eco/negate.patch``, which make applies to a copy of the sources in ``build/eco/src``
+(flow/negate.mk). The lane is not touched and keeps its 1.0.1 sign-off.
+
+Logic
+-----
+
+The patch adds six registers: ``negate[3:0]`` in the APB registers, the held argument
+``cmd_negate`` (apb_clk) and the core's copy ``negate`` (core_clk), which loads with the
+other argument copies in the command's idle state. The RTL negates the error in 13 bits
+before the bias and the shift.
+
+The routed 1.0.1 netlist maps the bias adder, the slot mux and the shift of the scale
+stage as one cone of 11 levels, with no carry-in to use. The ECO netlist
+(flow/negate_eco_netlist.py) therefore inverts the 48 error bits of the four slots
+with ``negate``, which gives ``-e - 1``, and adds one to the scaled result when
+``negate`` is set and the selected error's low ``step`` bits are a tie (bit
+``step - 1`` set, the bits below clear), only when the update register loads. Only on
+a tie do the two roundings differ. The tie detector needs a slot mux of its own,
+because the error slots are muxed inside the cone. Every next state is matched for all
+16 step codes, not only the legal 1 to 11, since equivalence compares every register
+value. The scale stage gets 156 cells and 4 more levels (one XOR before the cone, an
+AND, an AO and an XOR after it), and the tie path reaches the update register in 13
+levels. In the 1.0.1 sign-off the update register's worst setup slack at SS is
++223.0 ps, and +372.4 ps from the error registers, so the added levels fit. The
+six flops, their next-state logic and the APB read of bit 17 take 32 cells, 188 in all
+before buffering.
+
+Method
+------
+
+The ECO stage (flow/negate_eco.py) works on the 1.0.1 top's routed database before
+fill (``build/kauai_dpd/5_3_eco.odb``):
+
+- it adds the ECO netlist, each new cell placed beside the logic that it joins and
+  legalized with every 1.0.1 cell locked, so that no 1.0.1 cell moves or goes
+- each new flop's clock pin goes on the nearest leaf of its own clock with the gating of
+  the patched RTL, so the core copy sits on an ungated core_clk leaf of the register
+  tree, and each new flop enters the nearest chain of its clock between two neighbouring
+  flops that are not synchronizer stages, so the chains and scan ports stay as they were
+- only the nets whose pins changed lose their wires and are routed again, incrementally
+- the 1.0.1 timing rounds (shift, functional, shift again), fill, extraction and GDS
+  follow as in 1.0.1, with the patched constraints
+
+Sign-off
+--------
+
+The ECO's configuration (signoff/kauai_dpd_eco.toml) includes the locked limits, reads
+the patched copy's design description (``build/eco/design.json``), proves the ECO's top
+against the patched RTL's synthesis (equiv) and the patched RTL (rtl), and keeps pins,
+pin order, outline and placement of the 1.0.1 top before fill (``[frozen]``). Its
+qualified crossing and the functional SDC's ``apb_held`` name ``cmd_negate`` with the
+other held arguments. ``make signoff`` builds 1.0.1 and then the ECO, signs off the
+lane, the 1.0.1 top and the ECO's top, and runs the own checks on the ECO's top from
+the patched copy.

@@ -1,5 +1,6 @@
 # SIGN-OFF
-# Both levels to GDS, the lane's sign-off run before the top's, then the project's own checks.
+# Both levels to GDS, the lane's sign-off run before the top's, then the project's own checks,
+# then the ECO's top of release 1.1 with its sign-off run and the own checks on it (flow/negate.mk).
 # Every step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-dpd_lane signoff-kauai_dpd power-sources
 
@@ -21,4 +22,4 @@ power-sources: $(BUILD)/kauai_dpd/2_floorplan.odb
 	  { echo "bump positions changed: copy $(BUILD)/kauai_dpd/power_sources.toml to signoff/kauai_dpd.power.toml"; exit 1; }
 
 signoff:
-	$(MAKE) -k signoff-dpd_lane signoff-kauai_dpd $(OWN_CHECKS)
+	$(MAKE) -k signoff-dpd_lane signoff-kauai_dpd $(OWN_CHECKS) $(ECO_SIGNOFF)
