@@ -296,8 +296,9 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - serious
      - the ECO's patch adds ``cmd_negate`` to ``apb_held`` in the functional SDC, and
        the ECO's configuration adds it to the qualified command arguments
-     - the ECO's sign-off (crossings, exceptions, slack); open until the ECO's top is
-       signed off
+     - the ECO's sign-off: crossings (18 items) and exceptions passed on the second ECO
+       trial, with ``cmd_negate`` among the qualified arguments; open until the ECO's top
+       is signed off (runs/15_negate_eco.rst)
    * - E2
      - The routed netlist has no carry-in on the scale stage, and inverting the error
        alone gives ``-e - 1``, wrong on every tie (e = 1 at step 1 gives -1 for 0).
@@ -305,8 +306,9 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - invert the error bits with ``negate`` and add one after the shift on a tie of the
        low ``step`` bits
      - equivalence of the ECO's top against the patched RTL's synthesis and the
-       patched RTL; the ``negate`` run at steps 1, 2 and 11 with ties and both rails;
-       open until the ECO's top is signed off
+       patched RTL, passed on the second ECO trial and failed on a netlist without the
+       tie increment; the ``negate`` run at steps 1, 2 and 11 with ties and both rails,
+       exact; the tie path missed setup at SS by 25.5 ps on that trial, so open
    * - E3
      - The nearest clock leaf to the scale stage is gated by the LMS engine's clock
        gate, which is off in the idle cycle in which the core copy of ``negate``
@@ -314,15 +316,18 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - minor
      - the core copy hangs on an ungated core_clk leaf of the register tree
      - the ``negate`` run (a negate batch right after a core reset and after a batch
-       with ``negate`` 0, exact against the model); equivalence of clocks and next
-       states; open until the ECO's top is signed off
+       with ``negate`` 0, exact against the model), passed on the patched RTL and on the
+       second ECO trial's netlist (gatesim); equivalence of clocks and next states,
+       passed; met on the trial, open until the ECO's top is signed off
    * - E4
      - Goals on the cells added and nets re-routed, taken from the ECO netlist alone,
        are overrun by the ECO's own timing rounds (26 cells and 52 nets at the top in
        run 13).
      - minor
      - the goals come from a trial of the whole ECO flow with a stated margin
-     - open until the trial of the whole ECO flow
+     - the second trial of the whole ECO flow added 199 cells and re-routed 373 nets
+       (188 and 321 in the ECO stage), and the goals are 250 and 470, set after that
+       trial and not yet judged by a sign-off run
    * - E5
      - The views are written without a driving cell on the clock port, while the clock
        check reads the SDC's driver, so a check of the arcs against the clock check's

@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import re
 import sys
@@ -16,6 +17,7 @@ def dump(db_path, boxes_path):
     design.readDb(db_path)
     block = design.getBlock()
     units = os.environ.get("PICTURE_UNITS", "").split()
+    marked = os.environ.get("PICTURE_MARK", "").split()
     lines = []
     die = block.getDieArea()
     lines.append(f"die {die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}")
@@ -30,7 +32,9 @@ def dump(db_path, boxes_path):
         name = inst.getName()
         if master.getType() == "CORE_SPACER":
             continue
-        if master.isBlock():
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in marked):
+            kind = "marked"
+        elif master.isBlock():
             kind = "macro"
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP"):
             kind = "tap"
@@ -63,14 +67,14 @@ def draw(boxes_path, png_path, width, height):
     view.show_layout(layout, False)
     view.clear_layers()
     fixed = {"die": (0x000000, 1), "blockage": (0xe0a000, 9), "macro": (0x606060, 5), "tap": (0xd0d0d0, 0),
-             "logic": (0xb8b8b8, 0), "buffers": (0x404040, 0), "flops": (0x00a0a0, 0)}
+             "logic": (0xb8b8b8, 0), "buffers": (0x404040, 0), "flops": (0x00a0a0, 0), "marked": (0xff00ff, 0)}
     units = []
     for unit in os.environ.get("PICTURE_UNITS", "").split():
         if unit.split("=")[1] not in units:
             units.append(unit.split("=")[1])
     for index, unit in enumerate(units):
         fixed[unit] = (PALETTE[index % len(PALETTE)], 0)
-    order = ["logic", "buffers", "tap", "flops"] + units + ["macro", "blockage", "die"]
+    order = ["logic", "buffers", "tap", "flops"] + units + ["marked", "macro", "blockage", "die"]
     for kind in (k for k in order if k in layers):
         color, pattern = fixed[kind]
         props = lay.LayerPropertiesNode()

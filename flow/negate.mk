@@ -15,13 +15,20 @@ $(foreach var,$(filter kauai_dpd_%,$(.VARIABLES)),\
 kauai_dpd_eco_RTL_FILES   := $(addprefix $(ECO_SRC)/,$(kauai_dpd_RTL_FILES))
 kauai_dpd_eco_SDC         := $(ECO_SRC)/constraints/kauai_dpd_func.sdc
 kauai_dpd_eco_SHIFT_SDC   := $(ECO_SRC)/constraints/kauai_dpd_shift.sdc
-kauai_dpd_eco_PICTURE_UNITS := eco_negate=eco negate=eco $(kauai_dpd_PICTURE_UNITS)
+# The ECO's new cells are drawn in red.
+kauai_dpd_eco_PICTURE_MARK  := eco_negate* *negate*
 
 # ECO STAGE
-# The new logic is sized for 50 ps of setup margin on placement estimates before the timing
-# rounds, and each new cell keeps 4 free sites on its right to grow into.
-kauai_dpd_eco_NEGATE_SETUP_MARGIN := 50
+# The new logic is sized on placement estimates before the timing rounds, with 250 ps of setup
+# margin, since the extracted route of the tie path read 237 ps worse than those estimates in
+# the first trial. Each new cell keeps 4 free sites on its right to grow into.
+kauai_dpd_eco_NEGATE_SETUP_MARGIN := 250
 kauai_dpd_eco_NEGATE_GROWTH_SITES := 4
+
+# TIMING ROUNDS
+# The functional round repairs to 30 ps of setup margin, because its own route of the resized
+# cells took 25.7 ps from the tie path in the first trial, where the round had met setup.
+kauai_dpd_eco_SETUP_MARGIN := 30
 
 # PATCHED SOURCES
 $(BUILD)/eco/stamps/src: FORCE
