@@ -509,61 +509,88 @@ def add_negate_eco(block):
     # Error inversion, ~e = -e - 1 into the existing bias, mux and shift cone
     eco.group = "scale: error inversion"
     negate = eco.gate("INVx3", {"A": eco.inverted(core)}, "negate_true")
+    negated = {}
     for slot in range(4):
         for bit in range(12):
             for net, taken in scale_loads(eco, errors[slot][bit], scale_cells):
                 inverted = eco.gate("XOR2x1", {"A": net, "B": negate}, f"error{slot}_{bit}_inverted")
                 for load in taken:
                     eco.connect(load, inverted)
+                if net.getName() == eco.inverted(errors[slot][bit]).getName():
+                    negated[slot, bit] = inverted
 
-    # Error of the word's slot, both polarities
-    eco.group = "scale: slot mux"
-    slot_select = eco.decode(word_slot[1], word_slot[0], "slot")
-    error_n = [eco.sum_of_products([[slot_select[slot], eco.inverted(errors[slot][bit])] for slot in range(4)],
-                                   f"error_n_{bit}") for bit in range(12)]
-    error = [eco.gate("INVx1", {"A": error_n[bit]}, f"error_{bit}") for bit in range(12)]
-
-    # Tie detector, bit s - 1 set and every bit below it clear
+    # Tie of each slot's own error, bit s - 1 set and every bit below it clear
     eco.group = "scale: tie detector"
-    zero_below = [None]
-    for width in range(1, 13):
-        blocks = [eco.and_of(error_n[start:start + 4], f"zero_{start}_{start + 3}") for start in range(0, width - 3, 4)]
-        zero_below.append(eco.and_of(blocks + error_n[4 * len(blocks):width], f"zero_below_{width}"))
     low = eco.decode(step[1], step[0], "step_low")
     high = eco.decode(step[3], step[2], "step_high")
-    quarters = [
-        eco.sum_of_products([[low[0]], [low[1], error[0]], [low[2], error[1], zero_below[1]],
-                             [low[3], error[2], zero_below[2]]], "tie_0_3"),
-        eco.sum_of_products([[low[code], error[3 + code], zero_below[3 + code]] for code in range(4)], "tie_4_7"),
-        eco.sum_of_products([[low[code], error[7 + code], zero_below[7 + code]] for code in range(4)], "tie_8_11"),
-    ]
-    # The step register refuses 0 and 12 to 15, but equivalence compares next states for every value
-    # of it, so these codes follow the RTL as well. Step 0 needs the one always, steps 14 and 15 need it
-    # for a zero error, and steps 12 (e = -2048) and 13 (e = 0) need all ones, where the RTL's 13-bit
-    # sum wraps and the inverted error's does not.
-    tie = eco.sum_of_products([[high[0], quarters[0]], [high[1], quarters[1]], [high[2], quarters[2]],
-                               [high[3], eco.true(step[1]), zero_below[12]]], "tie")
-    wrap = eco.sum_of_products([[low[0], error[11], zero_below[11]], [low[1], zero_below[12]]], "wrap")
-    valid = eco.true(word_valid)
-    increment = eco.and_of([negate, valid, tie], "increment")
-    all_ones = eco.and_of([negate, valid, high[3], wrap], "all_ones")
+    ties = []
+    wraps = []
+    for slot in range(4):
+        error_n = [eco.inverted(flop) for flop in errors[slot]]
+        # An XOR on QN gives the true bit while negate is set, and the increment is off otherwise, so the
+        # tie reads it there and needs no inverter of its own.
+        error = [negated.get((slot, bit)) or eco.true(flop) for bit, flop in enumerate(errors[slot])]
+        zero_below = [None]
+        for width in range(1, 13):
+            blocks = [eco.and_of(error_n[start:start + 4], f"zero{slot}_{start}_{start + 3}")
+                      for start in range(0, width - 3, 4)]
+            zero_below.append(eco.and_of(blocks + error_n[4 * len(blocks):width], f"zero{slot}_below_{width}"))
+        quarters = [
+            eco.sum_of_products([[low[0]], [low[1], error[0]], [low[2], error[1], zero_below[1]],
+                                 [low[3], error[2], zero_below[2]]], f"tie{slot}_0_3"),
+            eco.sum_of_products([[low[code], error[3 + code], zero_below[3 + code]] for code in range(4)],
+                                f"tie{slot}_4_7"),
+            eco.sum_of_products([[low[code], error[7 + code], zero_below[7 + code]] for code in range(4)],
+                                f"tie{slot}_8_11"),
+        ]
+        # The step register refuses 0 and 12 to 15, but equivalence compares next states for every value
+        # of it, so these codes follow the RTL as well. Step 0 needs the one always, steps 14 and 15 need
+        # it for a zero error, and steps 12 (e = -2048) and 13 (e = 0) need all ones, where the RTL's
+        # 13-bit sum wraps and the inverted error's does not.
+        ties.append(eco.sum_of_products([[high[0], quarters[0]], [high[1], quarters[1]], [high[2], quarters[2]],
+                                         [high[3], eco.true(step[1]), zero_below[12]]], f"tie{slot}"))
+        wraps.append(eco.sum_of_products([[low[0], error[11], zero_below[11]], [low[1], zero_below[12]]],
+                                         f"wrap{slot}"))
+
+    # Slot select, with negate and word_valid folded in
+    # Only word_slot arrives late, so the four flags are ready when it selects them.
+    eco.group = "scale: tie select"
+    disabled = eco.gate("OR2x2", {"A": eco.inverted(core), "B": eco.inverted(word_valid)}, "increment_disabled")
+    select = [eco.gate("NOR3x1", {"A": eco.true(word_slot[1]) if slot < 2 else eco.inverted(word_slot[1]),
+                                  "B": eco.true(word_slot[0]) if slot % 2 == 0 else eco.inverted(word_slot[0]),
+                                  "C": disabled}, f"slot_{slot}")
+              for slot in range(4)]
+    halves = [eco.gate("AO22x2", {"A1": select[slot], "A2": ties[slot], "B1": select[slot + 1],
+                                  "B2": ties[slot + 1]}, f"increment_{slot}_{slot + 1}")
+              for slot in (0, 2)]
+    all_ones = eco.sum_of_products([[select[slot], high[3], wraps[slot]] for slot in range(4)], "all_ones")
 
     # Increment of the update register's next state, only where it loads (word_valid)
+    # Each bit's flip takes the two slot halves directly. An AO product has three inputs at most, so
+    # bits 11 and 12 first take the carry over sums 0 and 1 with the halves in one AO33.
     eco.group = "scale: increment"
-    carry = eco.and_of([increment, *sums[:4]], "carry_4")
+    carry = eco.sum_of_products([[half, *sums[:2]] for half in halves], "carry_2")
     for bit, flop in enumerate(updates):
         if bit <= 2:
-            factors = [increment, *sums[:bit]]
-        elif bit <= 4:
-            factors = [eco.and_of([increment, *sums[:bit]], f"carry_{bit}")]
+            terms = [[half, *sums[:bit]] for half in halves]
+        elif bit <= 10:
+            groups = [eco.and_of(sums[start:min(start + 5, bit)], f"ones_{start}_{min(start + 5, bit) - 1}")
+                      for start in range(0, bit, 5)]
+            terms = [[half, *groups] for half in halves]
         else:
-            factors = [carry] + [eco.and_of(sums[start:min(start + 4, bit)], f"ones_{start}_{min(start + 4, bit) - 1}")
-                                 for start in range(4, bit, 4)]
-        flip = eco.sum_of_products([factors, [all_ones]], f"flip_{bit}")
+            terms = [[carry] + [eco.and_of(sums[start:min(start + 5, bit)], f"ones_{start}_{min(start + 5, bit) - 1}")
+                                for start in range(2, bit, 5)]]
+        flip = eco.sum_of_products(terms + [[all_ones]], f"flip_{bit}")
         eco.insert_at(flop.findITerm("D"), lambda net, flip=flip, bit=bit:
                       eco.gate("XOR2x1", {"A": net, "B": flip}, f"update_{bit}"))
+
+    # Drive strength on wide nets
+    for inst in eco.added:
+        if eco.groups[inst.getName()] in ("scale: tie detector", "scale: tie select", "scale: increment") \
+                and len(loads(output_of(inst).getNet())) > 4 and "x1_" in kind(inst):
+            inst.swapMaster(eco.master(kind(inst).replace("x1_", "x2_")))
     new_depth = max(eco.depth(pin_net(flop, "D"), {}) for flop in updates)
-    tie_depth = eco.depth(increment, {})
+    tie_depth = max(eco.depth(half, {}) for half in halves)
 
     # PLACEMENT, CLOCKS AND SCAN PINS
     place(eco, list(eco.added))
@@ -584,7 +611,7 @@ def add_negate_eco(block):
     report += ["", "cells added by part"] + [f"  {name:24} {number}" for name, number in parts.items()]
     scale = sum(number for name, number in parts.items() if name.startswith("scale"))
     report += ["", f"scale stage: {scale} cells, levels from a register to the update register's D {old_depth} "
-               f"before and {new_depth} after, to the increment enable {tie_depth}"]
+               f"before and {new_depth} after, to the tie select {tie_depth}"]
     report += ["", f"new registers: clock leaf, scan enable, location; SI tied low on {tie_low.getName()}"]
     for flop in align + [held, core]:
         leaf, enable, passed = hookups[flop.getName()]
