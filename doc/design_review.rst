@@ -296,9 +296,9 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - serious
      - the ECO's patch adds ``cmd_negate`` to ``apb_held`` in the functional SDC, and
        the ECO's configuration adds it to the qualified command arguments
-     - the ECO's sign-off: crossings (18 items) and exceptions passed on the second ECO
-       trial, with ``cmd_negate`` among the qualified arguments; open until the ECO's top
-       is signed off (runs/15_negate_eco.rst)
+     - the ECO's sign-off: crossings (18 items), exceptions and slack passed on the fourth
+       ECO trial, with ``cmd_negate`` among the qualified arguments; met on the trial,
+       open until a clean make signoff (runs/15_negate_eco.rst)
    * - E2
      - The routed netlist has no carry-in on the scale stage, and inverting the error
        alone gives ``-e - 1``, wrong on every tie (e = 1 at step 1 gives -1 for 0).
@@ -306,9 +306,11 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - invert the error bits with ``negate`` and add one after the shift on a tie of the
        low ``step`` bits
      - equivalence of the ECO's top against the patched RTL's synthesis and the
-       patched RTL, passed on the second ECO trial and failed on a netlist without the
-       tie increment; the ``negate`` run at steps 1, 2 and 11 with ties and both rails,
-       exact; the tie path missed setup at SS by 25.5 ps on that trial, so open
+       patched RTL, passed on the trials and failed on netlists without the tie
+       increment or with two slots' ties swapped; the ``negate`` run at steps 1, 2 and
+       11 with ties and both rails, exact. The first netlist detected the tie after a
+       slot mux and missed setup at SS by 25.5 and 9.6 ps; with each slot's tie detected
+       beside its registers the fourth trial met it (+31.0 ps); met on the trial
    * - E3
      - The nearest clock leaf to the scale stage is gated by the LMS engine's clock
        gate, which is off in the idle cycle in which the core copy of ``negate``
@@ -317,8 +319,8 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - the core copy hangs on an ungated core_clk leaf of the register tree
      - the ``negate`` run (a negate batch right after a core reset and after a batch
        with ``negate`` 0, exact against the model), passed on the patched RTL and on the
-       second ECO trial's netlist (gatesim); equivalence of clocks and next states,
-       passed; met on the trial, open until the ECO's top is signed off
+       ECO trials' netlists (gatesim); equivalence of clocks and next states, passed;
+       met on the trial
    * - E4
      - Goals on the cells added and nets re-routed, taken from the ECO netlist alone,
        are overrun by the ECO's own timing rounds (26 cells and 52 nets at the top in
@@ -326,8 +328,9 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - minor
      - the goals come from a trial of the whole ECO flow with a stated margin
      - the second trial of the whole ECO flow added 199 cells and re-routed 373 nets
-       (188 and 321 in the ECO stage), and the goals are 250 and 470, set after that
-       trial and not yet judged by a sign-off run
+       (188 and 321 in the ECO stage), and the goals were set at 250 and 470; the
+       fourth trial, with the larger netlist, added 229 and re-routed 405 and passed
+       them, and the goals are now 290 and 510, a quarter above it
    * - E5
      - The views are written without a driving cell on the clock port, while the clock
        check reads the SDC's driver, so a check of the arcs against the clock check's

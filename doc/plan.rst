@@ -744,15 +744,19 @@ stage as one cone of 11 levels, with no carry-in to use. The ECO netlist
 with ``negate``, which gives ``-e - 1``, and adds one to the scaled result when
 ``negate`` is set and the selected error's low ``step`` bits are a tie (bit
 ``step - 1`` set, the bits below clear), only when the update register loads. Only on
-a tie do the two roundings differ. The tie detector needs a slot mux of its own,
-because the error slots are muxed inside the cone. Every next state is matched for all
-16 step codes, not only the legal 1 to 11, since equivalence compares every register
-value. The scale stage gets 156 cells and 4 more levels (one XOR before the cone, an
-AND, an AO and an XOR after it), and the tie path reaches the update register in 13
-levels. In the 1.0.1 sign-off the update register's worst setup slack at SS is
-+223.0 ps, and +372.4 ps from the error registers, so the added levels fit. The
-six flops, their next-state logic and the APB read of bit 17 take 32 cells, 188 in all
-before buffering.
+a tie do the two roundings differ. Each slot's tie is detected beside its own error
+registers from the step register, and ``word_slot`` only selects the four tie flags,
+which feed the increment of each bit directly. Every next state is matched for all 16
+step codes, not only the legal 1 to 11, since equivalence compares every register
+value. The scale stage gets 192 cells, the tie path from ``word_slot`` passes 6 cells,
+and the main path through the 1.0.1 cone gains 4 (an XOR before it, and an AND, the
+flip and an XOR after it). In the 1.0.1 sign-off the update register's worst setup slack at SS
+is +223.0 ps, and +372.4 ps from the error registers. The six flops, their next-state
+logic and the APB read of bit 17 take 32 cells, 224 in all before buffering.
+
+A first netlist detected the tie after a slot mux of its own, 15 cells deep from
+``word_slot``, and missed setup at SS by 25.5 ps and, with more sizing margin, by
+9.6 ps in the trials of the whole ECO flow (runs/15_negate_eco.rst).
 
 Method
 ------

@@ -4,13 +4,15 @@ Release 1.1 ECO trials: the monitor polarity bit on the routed 1.0.1 top
 The ECO of release 1.1 was tried on run 14's build of release 1.0.1, from the 1.0.1 top before fill
 (build/kauai_dpd/5_3_eco.odb), with the flow of flow/negate.mk: the ECO stage (flow/negate_eco.py), the 1.0.1
 timing rounds with the patched constraints, fill, extraction, GDS and the ECO's sign-off configuration. The
-ECO's top is not signed off. The second trial passed every sign-off check but setup, which it missed by 25.5 ps
-at SS on the tie path, and the record check, which has no row for the ECO yet. The third trial, with more setup
-margin in the ECO stage and the functional round, missed by 9.6 ps.
+second trial passed every sign-off check but setup, which it missed by 25.5 ps at SS on the tie path, and the
+third, with more setup margin in the ECO stage and the functional round, missed by 9.6 ps. The fourth trial
+detects the tie of each error slot beside its own registers, and its ECO top ended SIGNOFF PASS with 30 checks
+passed (+31.0 ps of setup at SS). It was built on run 14's build from the working tree and not by one
+uninterrupted make signoff from a clean checkout, so release 1.1 is not signed off.
 
-.. image:: 15_kauai_dpd_eco_trial.png
+.. image:: 15_kauai_dpd_eco.png
 
-The second trial's top, with the ECO's new cells in magenta: most sit below the SRAM tower beside the LMS
+The fourth trial's top, with the ECO's new cells in magenta: most sit below the SRAM tower beside the LMS
 engine's scale stage, and the APB bits east of the tower beside the APB registers.
 
 Scale stage before the ECO
@@ -58,6 +60,11 @@ Trials
      - 250 ps margin in the ECO stage, 30 ps setup margin in the functional round
      - stage still -63.1 ps on estimates (1.0.1 cells held); the functional round read -38.1 ps, resized 4
        cells to +35.3 ps in its session; one-corner report after its route -9.6 ps at SS
+   * - 4
+     - each slot's tie detected beside its error registers and only the four flags selected by
+       ``word_slot`` (tie path from ``word_slot`` 14 cells to 6), 224 cells
+     - stage -74.3 ps on estimates, routed clean; functional round from -13.2 ps; rounds changed 5, 15 and
+       0 cells; setup at SS +31.0 ps; sign-off SIGNOFF PASS, 30 passed
 
 Trial 1 also stitched two new flops between the stages of the APB reset synchronizer, which the crossing check
 would fail, and the chain search now skips any link whose first flop is a synchronizer stage or drives the
@@ -88,7 +95,7 @@ Sign-off of signoff/kauai_dpd_eco.toml on that build (12 minutes)::
     SIGNOFF FAIL kauai_dpd_eco (not signed off): 29 passed; failed: slack, record
 
 Its frozen figures were cells_added 199, cells_removed 0, cells_resized 3, cells_moved 0 and nets_rerouted 373,
-from which the configuration's goals are set at 250 and 470 (E4). Timing of the ECO's top against 1.0.1 (the
+from which the configuration's goals were first set at 250 and 470 (E4). Timing of the ECO's top against 1.0.1 (the
 rounds' one-corner reports, worst slack in ps)::
 
     mode   corner  setup 1.0.1  setup ECO  hold 1.0.1  hold ECO
@@ -113,6 +120,56 @@ The functional round had met setup (+0.3 ps) in its own session, and its route o
 took the rest. The path is 15 levels deep because the tie detector works after the slot mux, so a faster
 netlist would detect the tie of each slot beside its error registers and mux the four tie flags.
 
-Not run: the own checks on the ECO's top (flat timing, clock checks, scan flush, four-state reset check, cell
-checks, ECO agreement), which make signoff runs from the patched copy (eco-checks), and the ECO top's hand-off
-views, which make handoff does not write yet.
+Trial 4
+-------
+
+The netlist of the fourth trial adds 224 cells (192 on the scale stage), and equivalence passed on it alone and
+failed with two slots' tie flags swapped. The ECO stage routed it with 0 violations, and the rounds changed
+5 cells in shift mode, 15 in the functional round and 0 in the last round. Timing of the ECO's top (one-corner
+reports, worst slack in ps)::
+
+    mode   corner  setup 1.0.1  setup ECO  hold 1.0.1  hold ECO
+    func   SS      83.9         31.0       23.0        26.3
+    func   TT      175.7        175.2      12.2        12.2
+    func   FF      229.0        228.6      5.2         5.3
+    shift  SS      3749.5       3747.4     11.4        13.6
+    shift  TT      4240.9       4239.0     12.2        12.2
+    shift  FF      4476.1       4473.9     5.2         5.3
+
+Sign-off of signoff/kauai_dpd_eco.toml on that build, with --record (13 minutes)::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    18 of 18 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS kauai_dpd_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its frozen figures were cells_added 229 (goal 250 then), cells_removed 0, cells_resized 7, cells_moved 0 and
+nets_rerouted 405 (goal 470 then): every 1.0.1 cell kept its place, and seven were resized in place by the timing
+rounds. The goals are now set from this trial with a quarter more, at 290 and 510. Power over the workload
+window rose from 85.69 to 85.71 mW and the top's cell area from 882.2 to 915.6 um2. runs/signoff.csv holds the ECO's figures as this run wrote them. The lane kept its 1.0.1 sign-off.
+
+Own checks on the ECO's top (make eco-checks, from the patched copy, with the ECO's top in the place of the
+1.0.1 top)::
+
+    flat timing FAIL (1 misses)          shift hold at FF -0.3 ps (u_lane3/u_fifo.memory[14][20] D)
+    clock check PASS (0 misses)          top core_clk 238.7 to 293.4 ps at SS, skew 54.8 ps;
+                                         across the levels 64.2 ps; apb_clk 211 sinks, 12.0 ps
+    cell checks PASS (0 misses)
+    eco_agreement: 0 disagreements over 2.0 ps
+    Scan flush of kauai_dpd: 20 chains, 0 failed, 13261 scan flops (6 more than 1.0.1)
+    xprop: result PASS
+
+The flat run's functional figures are +31.0 ps of setup at SS and +14.4, +7.8 and +4.7 ps of hold, and in shift
+mode +1.7 and +4.5 ps at SS and TT. The one miss is the host path into lane 3's FIFO of the 1.0.1 top, which
+the ECO's rounds moved from -2.4 to -0.3 ps, and it is listed in signoff/pending. The core copy of ``negate`` is
+the earliest core_clk sink of the top at SS (238.7 ps), on an ungated leaf as the plan asks. ``signoff run
+--release`` on the ECO's configuration on the same build gave SIGNOFF PASS (31 passed, the record compared).
+
+Not run: one uninterrupted make signoff from a clean checkout that builds 1.0.1 and then the ECO, and the ECO
+top's hand-off views, which make handoff does not write yet. The trial ECO stage ran from a script with 8
+threads and the settings of flow/negate.mk, and make took its database as the stage's output.

@@ -17,16 +17,16 @@ gds = "$build/kauai_dpd_eco/6_final.gds"
 start = "$build/kauai_dpd/5_3_eco.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 
-# The trial of the whole ECO flow on run 14's build added 199 cells and re-routed 373 nets, 188 and
-# 321 of them in the ECO stage and the rest in the timing rounds (runs/15_negate_eco.rst). The goals
-# allow a quarter more, since the rounds repair what the extracted route shows.
+# The fourth trial of the whole ECO flow on run 14's build added 229 cells and re-routed 405 nets,
+# 224 and 357 of them in the ECO stage and the rest in the timing rounds (runs/15_negate_eco.rst).
+# The goals allow a quarter more, since the rounds repair what the extracted route shows.
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 290
 
 [[goal]]
 figure = "nets_rerouted"
-max = 470
+max = 510
 
 # Own register-file models with write masks
 [[macro]]

@@ -16,8 +16,9 @@ The channels between lanes carry wires only.
 (commit 86951f7, run 14) corrected the hand-off views and the flat check's reading of the parasitics, and
 changes no layout. With each net through a lane pin read whole, flat shift-mode hold misses by 2.4 ps at FF (9
 endpoints) and 0.6 ps at SS (1 endpoint), from host_sym into two lanes' FIFO registers (signoff/pending).
-Release 1.0's flat pass had rested on nets that were read in part. Release 1.1, the monitor polarity ECO, is not
-built or signed off yet (see Release).
+Release 1.0's flat pass had rested on nets that were read in part. Release 1.1, the monitor polarity ECO, has
+passed sign-off on a trial build (runs/15_negate_eco.rst) but has not been built by one uninterrupted `make
+signoff` from a clean checkout, so it is not signed off (see Release).
 
 ## Targets and results
 
@@ -84,8 +85,9 @@ but flat timing, and each self-test failed on its broken input as it must (runs/
 The smallest margins left are functional hold in the flat run (+4.7 ps at FF), lane shift-mode hold at FF
 (+2.8 ps) and the top's core_clk skew (54.8 ps against 60 ps).
 
-Release 1.1, the monitor polarity ECO, is under way: its patch, model, bench and ECO netlist exist and its
-function checks pass in CI, but its top is not built or signed off (see Release).
+Release 1.1, the monitor polarity ECO, is built and tried: its fourth trial on run 14's build ended SIGNOFF PASS
+for the ECO's top (30 checks, setup at SS +31.0 ps, 229 cells added, no 1.0.1 cell moved), and its function
+checks pass in CI. It still needs one uninterrupted `make signoff` from a clean checkout (see Release).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the lane and then on the top, and runs the
 project's own checks with their self-tests: flat timing, clock insertion and skew, the ECO's agreement with
@@ -126,7 +128,7 @@ pin, which rest on the lane's Liberty view.
 | --- | --- | --- | --- |
 | 1.0 | 58e36ae | run 13: clean `make signoff`, SIGNOFF PASS at both levels, every own check passed; `--release` PASS (28 and 30) | first release |
 | 1.0.1 | 86951f7 | run 14: `make signoff` on run 13's build, SIGNOFF PASS at both levels (28 and 30), flat timing missed; `--release` PASS (28 and 30); `make handoff` with every view check passed | views and flat check; no layout change |
-| 1.1 | none yet | not signed off | monitor polarity bit, as an ECO on the 1.0.1 top |
+| 1.1 | none yet | not signed off; the ECO's top passed sign-off on a trial build (runs/15_negate_eco.rst) | monitor polarity bit, as an ECO on the 1.0.1 top |
 
 Release 1.0.1 corrects the hand-off views and changes no layout or RTL. The view writer writes each Liberty
 view's clock-tree arcs again from the sinks' own latencies (flow/abstract.tcl), and `make handoff` reads every
@@ -141,8 +143,11 @@ Release 1.1 adds ALIGN bit 17, `negate`, as a functional ECO on the routed 1.0.1
 Its RTL, model, bench, vector and constraint changes are eco/negate.patch, which make applies to a copy of the
 sources (build/eco/src), so that the 1.0.1 sources still build the 1.0.1 databases. Its sign-off configuration is
 signoff/kauai_dpd_eco.toml, and CI runs its lock, design, bench, coverage and mutants. The ECO stage
-(flow/negate_eco.py with flow/negate_eco_netlist.py) is written and tried, but the ECO's top has not been through
-the timing rounds and sign-off, so 1.1 has no release commit yet.
+(flow/negate_eco.py with flow/negate_eco_netlist.py) adds the ECO netlist to the 1.0.1 top before fill without
+moving a 1.0.1 cell, and the 1.0.1 timing rounds, fill, extraction and GDS follow. Its fourth trial on run 14's
+build ended SIGNOFF PASS (30 passed) with +31.0 ps of setup at SS. Release 1.1 has no release commit yet: it
+needs one uninterrupted `make signoff` from a clean checkout, which also runs the own checks on the ECO's top, and
+its hand-off views are not written by `make handoff` yet.
 
 ## Tools
 
