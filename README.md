@@ -164,5 +164,5 @@ make ci
 This is what `.ci/run` calls. It runs the model's own check, the bench of each level on the RTL with its
 coverage and mutants, the same for the patched sources of release 1.1, the lane through global placement with the floorplan and scan check and
 `signoff run --early`, and the top's early sign-off on its synthesized netlist with the lane's placed views
-(about 15 to 23 minutes). `make kauai_dpd-gds` builds both levels to GDS into build/, and `make signoff` adds
+(about 18 minutes on this machine with other runs beside it). `make kauai_dpd-gds` builds both levels to GDS into build/, and `make signoff` adds
 the sign-off runs and the own checks (2 hours 7 minutes on 8 threads in run 13).
