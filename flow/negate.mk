@@ -70,17 +70,40 @@ $(ECO_TOP)/5_route.odb: $(ECO_TOP)/stamps/negate
 
 # TIMING ROUNDS
 # The 1.0.1 rounds (shift, functional, shift again) on the ECO's route, with the patched
-# constraints, then the per-corner reports.
+# constraints, then the flat hold round, then the per-corner reports.
+
+# FLAT HOLD ROUND
+# The rounds read the lanes through their views, whose scalar hold times on sym_in hid a shift-mode
+# hold miss of the 1.0.1 top at FF that only flat timing shows (signoff/pending). After the rounds,
+# the ECO's top is timed with the lanes flat, one sta session a mode and corner, and each lane input
+# pin with less than 5 ps of flat hold slack (the top rounds' own hold margin) gets a hold buffer
+# on the top's side for each 8 ps short, since a BUFx2 there adds 10 to 12 ps at FF. The sym_in
+# pins keep over 270 ps of setup at SS, and a pin with less than 100 ps is left and reported.
+kauai_dpd_eco_FLAT_HOLD_MARGIN      := 5
+kauai_dpd_eco_FLAT_HOLD_STEP        := 8
+kauai_dpd_eco_FLAT_HOLD_SETUP_FLOOR := 100
+kauai_dpd_eco_FLAT_HOLD_BUFFER      := BUFx2_ASAP7_75t_R
+
+# One flat session: $(1) mode, $(2) corner. The top is the rounds' route, the lanes their final views.
+negate_flat_env = $(call sta_env,kauai_dpd,$(1),$(2),$(ECO_TOP)/5_3_eco_rounds.v $(BUILD)/dpd_lane/6_final.v,$(strip \
+  $(ECO_TOP)/5_3_eco_rounds.spef)) CHECK_SDC=$(ECO_SRC)/constraints/kauai_dpd_$(1).sdc CHECK_BLOCK=dpd_lane \
+  CHECK_BLOCK_SPEF=$(BUILD)/dpd_lane/6_final_$(2).spef CHECK_BLOCK_SDC=$(ECO_SRC)/constraints/dpd_lane_$(1).sdc \
+  CHECK_CHECKS='$(if $(filter $(2),$(CHECK_SETUP_CORNERS)),setup) hold' \
+  FLAT_HOLD_TABLE=$(ECO_TOP)/reports/flat_hold_$(1)_$(2).txt
+negate_flat_tables := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(ECO_TOP)/reports/flat_hold_$(mode)_$(corner).txt))
+
 # $(1) mode, $(2) corner
 define negate_report
-	$(call run,kauai_dpd_eco,5_10_report_$(1)_$(2),env ECO_MODE=$(1) CORNER=$(2) \
+	$(call run,kauai_dpd_eco,5_14_report_$(1)_$(2),env ECO_MODE=$(1) CORNER=$(2) \
 	  SDC_FILE=$(if $(filter shift,$(1)),$(kauai_dpd_eco_SHIFT_SDC),$(kauai_dpd_eco_SDC)) $(OPENROAD) flow/eco_report.tcl)
 
 endef
 
-$(ECO_TOP)/stamps/eco: $(ECO_TOP)/5_route.odb FORCE
+$(ECO_TOP)/stamps/eco: $(ECO_TOP)/5_route.odb $(BUILD)/dpd_lane/6_final.v FORCE
 	$(call stamp,kauai_dpd_eco,$^ $(kauai_dpd_eco_SDC) $(kauai_dpd_eco_SHIFT_SDC) flow/load_corners.tcl \
-	  flow/extract.tcl flow/eco.tcl flow/eco_report.tcl,$(eco_settings))
+	  flow/extract.tcl flow/eco.tcl flow/eco_report.tcl flow/negate_netlist.tcl flow/negate_flat_hold.tcl \
+	  flow/checks/load_design.tcl flow/negate_flat_hold.py flow/negate_eco.py \
+	  $(foreach corner,SS TT FF,$(BUILD)/dpd_lane/6_final_$(corner).spef),$(eco_settings) FLAT_HOLD_%)
 
 $(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/stamps/eco
 	$(call run,kauai_dpd_eco,5_3_extract,env INPUT=5_route.odb SPEF=5_route.spef RCX_RULES=$(RCX_RULES) \
@@ -93,9 +116,20 @@ $(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/stamps/eco
 	  $(OPENROAD) flow/eco.tcl)
 	$(call run,kauai_dpd_eco,5_7_extract,env INPUT=5_3_eco_func.odb SPEF=5_3_eco_func.spef \
 	  RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/extract.tcl)
-	$(call run,kauai_dpd_eco,5_8_eco_shift_again,env ECO_MODE=shift ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco \
+	$(call run,kauai_dpd_eco,5_8_eco_shift_again,env ECO_MODE=shift ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco_rounds \
 	  SDC_FILE=$(kauai_dpd_eco_SHIFT_SDC) $(OPENROAD) flow/eco.tcl)
-	$(call run,kauai_dpd_eco,5_9_extract,env INPUT=5_3_eco.odb SPEF=5_3_eco.spef RCX_RULES=$(RCX_RULES) \
+	$(call run,kauai_dpd_eco,5_9_extract,env INPUT=5_3_eco_rounds.odb SPEF=5_3_eco_rounds.spef RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call run,kauai_dpd_eco,5_10_netlist,env INPUT=5_3_eco_rounds.odb $(OPENROAD) flow/negate_netlist.tcl)
+	@echo "[kauai_dpd_eco] 5_11_flat_hold_timing"
+	@pids=""; \
+	  $(foreach mode,func shift,$(foreach corner,SS TT FF,env $(call negate_flat_env,$(mode),$(corner)) \
+	    $(CHECK_STA) flow/negate_flat_hold.tcl > $(ECO_TOP)/logs/5_11_flat_hold_$(mode)_$(corner).log 2>&1 & \
+	    pids="$$pids $$!";)) \
+	  for pid in $$pids; do wait $$pid || { tail -n 5 $(ECO_TOP)/logs/5_11_flat_hold_*.log; exit 1; }; done
+	$(call run,kauai_dpd_eco,5_12_flat_hold,$(OPENROAD_PY) flow/negate_flat_hold.py $(ECO_TOP)/5_3_eco_rounds.odb \
+	  $(ECO_TOP)/5_3_eco.odb $(ECO_TOP)/reports/flat_hold.txt $(negate_flat_tables))
+	$(call run,kauai_dpd_eco,5_13_extract,env INPUT=5_3_eco.odb SPEF=5_3_eco.spef RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/extract.tcl)
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call negate_report,$(mode),$(corner))))
 
@@ -134,3 +168,88 @@ eco-checks: $(ECO_CHECKS)/ready
 	$(MAKE) -C $(ECO_SRC) -k BUILD=$(abspath $(ECO_CHECKS)) THREADS=$(THREADS) $(OWN_CHECKS)
 
 ECO_SIGNOFF := signoff-kauai_dpd_eco eco-checks
+
+# HAND-OFF OF THE ECO'S TOP
+# The ECO's top keeps the cell name kauai_dpd, so its views in build/handoff/kauai_dpd_eco carry the
+# 1.0.1 top's file names. The Liberty views are written as the 1.0.1 top's are (flow/abstract.tcl,
+# one corner a session, with the patched SDC) and go through the view check of release 1.0.1.
+# The SDCs are the patched sources; the resolved per-corner SDCs and timing excerpts of
+# flow/timing_excerpts.tcl are written for the 1.0.1 levels only.
+ECO_HANDOFF := $(HANDOFF)/kauai_dpd_eco
+
+$(ECO_TOP)/stamps/abstract: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.spef FORCE
+	$(call stamp,kauai_dpd_eco,$^ $(kauai_dpd_eco_SDC) $(subst CORNER,SS,$(kauai_dpd_BLOCK_LIB)) \
+	  flow/view_session.tcl flow/abstract.tcl,$(place_settings))
+
+$(ECO_TOP)/kauai_dpd.lef $(foreach corner,SS TT FF,$(ECO_TOP)/kauai_dpd_$(corner).lib) &: $(ECO_TOP)/stamps/abstract
+	$(call run,kauai_dpd_eco,7_abstract_SS,env ABSTRACT_SOURCE=6_final CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run,kauai_dpd_eco,7_abstract_TT,env ABSTRACT_SOURCE=6_final CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run,kauai_dpd_eco,7_abstract_FF,env ABSTRACT_SOURCE=6_final CORNER=FF $(OPENROAD) flow/abstract.tcl)
+
+# $(1) corner
+define eco_corner_views
+$(ECO_TOP)/view_reference_$(1).txt: $(ECO_TOP)/kauai_dpd_$(1).lib $(view_check_inputs) FORCE
+	$$(call run,kauai_dpd_eco,9_view_reference_$(1),env ABSTRACT_SOURCE=6_final CORNER=$(1) \
+	  VIEW_REFERENCE=$$@.part $$(OPENROAD) flow/checks/view_check.tcl)
+	mv $$@.part $$@
+
+$(ECO_HANDOFF)/view_check_$(1).txt: $(ECO_TOP)/view_reference_$(1).txt
+	@mkdir -p $$(@D)
+	$(CHECK_PYTHON) flow/checks/view_check.py --view $(ECO_TOP)/kauai_dpd_$(1).lib --reference $$< \
+	  --block-view $(subst CORNER,$(1),$(kauai_dpd_BLOCK_LIB)) --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	  --report $(ECO_TOP)/reports/view_check_$(1).txt > /dev/null || \
+	  { grep -v 'pass$$$$' $(ECO_TOP)/reports/view_check_$(1).txt; exit 1; }
+	cp $(ECO_TOP)/reports/view_check_$(1).txt $$@
+
+$(ECO_HANDOFF)/kauai_dpd_$(1).lib: $(ECO_TOP)/kauai_dpd_$(1).lib $(ECO_HANDOFF)/view_check_$(1).txt
+	cp $$< $$@
+
+$(ECO_HANDOFF)/kauai_dpd_$(1).spef: $(ECO_TOP)/6_final_$(1).spef
+	@mkdir -p $$(@D)
+	cp -L $$< $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call eco_corner_views,$(corner))))
+
+$(ECO_HANDOFF)/kauai_dpd.gds: $(ECO_TOP)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/kauai_dpd.lef: $(ECO_TOP)/kauai_dpd.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/kauai_dpd.v: $(ECO_TOP)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_TOP)/6_final.v $@
+
+$(ECO_HANDOFF)/kauai_dpd_%.sdc: $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	cp $(ECO_SRC)/constraints/kauai_dpd_$*.sdc $@
+
+$(ECO_HANDOFF)/cell_checks.txt: $(ECO_CHECKS)/ready $(ECO_TOP)/6_final.odb
+	@mkdir -p $(@D)
+	rm -f $(ECO_TOP)/reports/cell_checks.txt
+	-$(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_CHECKS)) THREADS=$(THREADS) kauai_dpd-cell-checks
+	cp $(ECO_TOP)/reports/cell_checks.txt $@
+
+eco_handoff_files := $(addprefix $(ECO_HANDOFF)/,kauai_dpd.gds kauai_dpd.lef kauai_dpd.v cell_checks.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),kauai_dpd_$(corner).lib view_check_$(corner).txt kauai_dpd_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),kauai_dpd_$(mode).sdc))
+
+$(ECO_HANDOFF)/MANIFEST: $(eco_handoff_files) view-check-selftest
+	@echo "# release 1.1 top (ECO) hand-off views, written by make handoff (flow/negate.mk)" > $@.part
+	@echo "# database $(ECO_TOP)/6_final.odb sha256 $$(sha256sum $(ECO_TOP)/6_final.odb | cut -c1-64)" >> $@.part
+	@echo "# checkout $$(git describe --always --dirty 2>/dev/null || echo unknown)" >> $@.part
+	@printf 'file\twhat\tmake target\tbuilt from\tsha256\n' >> $@.part
+	@$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd.gds,layout with the kit's cells merged (the kit's SRAMs have no layout and stay empty cells),$(ECO_TOP)/6_final.gds,$(ECO_TOP)/6_final.def)
+	@$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd.lef,abstract LEF,$(ECO_TOP)/kauai_dpd.lef,$(ECO_TOP)/6_final.odb)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes,$(ECO_TOP)/kauai_dpd_$(corner).lib,$(ECO_TOP)/6_final.odb with 6_final.spef and the patched kauai_dpd_func.sdc);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/view_check_$(corner).txt,check of the $(corner) view: clock-tree arcs against the earliest and latest sink and setup and hold arcs of a few inputs against the writer's own session,$(ECO_HANDOFF)/view_check_$(corner).txt,$(ECO_TOP)/kauai_dpd_$(corner).lib and $(ECO_TOP)/view_reference_$(corner).txt);)
+	@$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd.v,final netlist with scan chains and without supply pins,$(ECO_TOP)/6_final.v,$(ECO_TOP)/6_final.odb)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(corner).spef,parasitics for $(corner). The kit has one extraction rule set so all three corners are one extraction (6_final.spef),$(ECO_TOP)/6_final_$(corner).spef,$(ECO_TOP)/6_final.odb);)
+	@$(foreach mode,$(HANDOFF_MODES),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(mode).sdc,$(mode)-mode constraints of release 1.1 as eco/negate.patch leaves them (port delays count from the mean clock arrival when read),$(ECO_SRC)/constraints/kauai_dpd_$(mode).sdc,eco/negate.patch);)
+	@$(call manifest_row,$(ECO_HANDOFF)/cell_checks.txt,hold-buffer share against the 8% limit with the SLVT share and utilization,kauai_dpd-cell-checks on the ECO's top,$(ECO_TOP)/6_final.odb)
+	mv $@.part $@
+
+handoff: $(ECO_HANDOFF)/MANIFEST

@@ -11,7 +11,13 @@ from scan import clock_of  # noqa: E402
 
 
 def tcl(design, command):
-    design.evalTclString(command)
+    """Runs a Tcl command at global level and stops on its error, which evalTclString alone only
+    returns as text: a missing variable had left the thread count at 1 without a word."""
+    status = design.evalTclString(f"catch {{{command}}} ::eco_tcl_result")
+    result = design.evalTclString("set ::eco_tcl_result")
+    if status != "0":
+        sys.exit(f"negate eco: Tcl error in '{command}': {result}")
+    return result
 
 
 def connections(block):
@@ -94,6 +100,64 @@ def stitch(block, flop, chains, tie_net, first_stage):
     return f"{flop.getName()} {clock} chain {chains[chain_index][0].split()[1]} between {first.getName()} and {second.getName()}"
 
 
+def open_top(design, path, timing):
+    """Reads a top database for an ECO step and opens incremental global routing. With timing, all
+    three corners and the patched constraints are loaded as the timing rounds load them. The Tcl
+    side of a Python session works only once a database is open, so the database is read here and
+    the loader's own read_db is passed over."""
+    design.readDb(path)
+    tcl(design, "set_thread_count $::env(THREADS)")
+    if timing:
+        tcl(design, "rename read_db {}; proc read_db {args} {}")
+        tcl(design, f"set input {path}; set corners {{SS TT FF}}; set keep_case_analysis 1")
+        tcl(design, "source flow/load_corners.tcl")
+        tcl(design, "set_propagated_clock [all_clocks]")
+    tcl(design, "set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)")
+    tcl(design, "global_route -start_incremental")
+    block = design.getBlock()
+    start = {inst.getName(): (inst.getLocation(), inst.getMaster().getName(), inst.getPlacementStatus())
+             for inst in block.getInsts()}
+    return block, connections(block), start
+
+
+def legalize_new(design, block, start, growth_sites=None):
+    """Legalizes the cells that are not in start with every cell of start locked, and stops if one
+    of those moved, changed or went. With growth_sites, each new cell keeps that many free sites on
+    its right, where a later round's larger size grows in place."""
+    for inst in block.getInsts():
+        if inst.getName() in start:
+            inst.setPlacementStatus("LOCKED")
+    tcl(design, "set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)")
+    if growth_sites is not None:
+        added = " ".join("{" + inst.getName() + "}" for inst in block.getInsts() if inst.getName() not in start)
+        tcl(design, f"set_placement_padding -left $::env(CELL_PAD) -right {growth_sites} -instances [get_cells {{{added}}}]")
+    tcl(design, "detailed_placement -max_displacement [split $::env(DPL_MAX_DISPLACEMENT)]")
+    for inst in block.getInsts():
+        if inst.getName() in start:
+            inst.setPlacementStatus(start[inst.getName()][2])
+    tcl(design, "set_placement_padding -global -left 0 -right 0")
+    tcl(design, "check_placement -verbose")
+    moved = [name for name, (location, master, _) in start.items()
+             if block.findInst(name) is None or block.findInst(name).getLocation() != location
+             or block.findInst(name).getMaster().getName() != master]
+    if moved:
+        sys.exit(f"negate eco: {len(moved)} cells moved, changed or went, first {moved[:5]}")
+
+
+def route_changed(design, block, before, drc_report):
+    """Only the nets whose pins changed lose their wires, and only they are routed again."""
+    after = connections(block)
+    changed = sorted(name for name, pins in after.items() if before.get(name) != pins)
+    for name in changed:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+    tcl(design, "global_route -end_incremental -verbose")
+    tcl(design, "global_connect")
+    tcl(design, f"detailed_route -output_drc {drc_report} -verbose 1")
+    return changed
+
+
 def main():
     out_dir = os.environ["OUT_DIR"]
     chains_in, chains_out, report_path = sys.argv[1:4]
@@ -101,20 +165,8 @@ def main():
     design = Design(tech)
 
     # START
-    # The 1.0.1 top before fill, with all three corners and the patched constraints, as the
-    # timing rounds load it. The Tcl side of a Python session works only once a database is
-    # open, so the database is read here and the loader's own read_db is passed over.
-    design.readDb(os.path.join(out_dir, os.environ["ECO_START"]))
-    tcl(design, "rename read_db {}; proc read_db {args} {}")
-    tcl(design, "set input $::env(ECO_START); set corners {SS TT FF}; set keep_case_analysis 1")
-    tcl(design, "source flow/load_corners.tcl")
-    tcl(design, "set_propagated_clock [all_clocks]")
-    tcl(design, "set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)")
-    tcl(design, "global_route -start_incremental")
-    block = design.getBlock()
-    before = connections(block)
-    start = {inst.getName(): (inst.getLocation(), inst.getMaster().getName(), inst.getPlacementStatus())
-             for inst in block.getInsts()}
+    # The 1.0.1 top before fill, with all three corners and the patched constraints.
+    block, before, start = open_top(design, os.path.join(out_dir, os.environ["ECO_START"]), timing=True)
 
     # NETLIST
     report = add_negate_eco(block)
@@ -149,38 +201,12 @@ def main():
     tcl(design, "report_worst_slack -max -digits 1")
 
     # PLACEMENT
-    # Every 1.0.1 cell is locked, so that legalization moves only the new ones.
-    for inst in block.getInsts():
-        if inst.getName() in start:
-            inst.setPlacementStatus("LOCKED")
-    # New cells keep room on their right, where a later round's larger size grows in place.
-    added = " ".join("{" + inst.getName() + "}" for inst in block.getInsts() if inst.getName() not in start)
-    tcl(design, "set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)")
-    tcl(design, f"set_placement_padding -left $::env(CELL_PAD) -right $::env(NEGATE_GROWTH_SITES) -instances [get_cells {{{added}}}]")
-    tcl(design, "detailed_placement -max_displacement [split $::env(DPL_MAX_DISPLACEMENT)]")
-    for inst in block.getInsts():
-        if inst.getName() in start:
-            inst.setPlacementStatus(start[inst.getName()][2])
-    tcl(design, "set_placement_padding -global -left 0 -right 0")
-    tcl(design, "check_placement -verbose")
-    moved = [name for name, (location, master, _) in start.items()
-             if block.findInst(name) is None or block.findInst(name).getLocation() != location
-             or block.findInst(name).getMaster().getName() != master]
-    if moved:
-        sys.exit(f"negate eco: {len(moved)} cells of 1.0.1 moved, changed or went, first {moved[:5]}")
+    # Every 1.0.1 cell is locked, so that legalization moves only the new ones, and new cells keep
+    # room on their right to grow into.
+    legalize_new(design, block, start, os.environ["NEGATE_GROWTH_SITES"])
 
     # ROUTING
-    # Only the nets whose pins changed lose their wires, and only they are routed again.
-    after = connections(block)
-    changed = sorted(name for name, pins in after.items() if before.get(name) != pins)
-    for name in changed:
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-    tcl(design, "global_route -end_incremental -verbose")
-    tcl(design, "global_connect")
-    reports = os.path.join(out_dir, "reports")
-    tcl(design, f"detailed_route -output_drc {reports}/5_2_negate_drc.rpt -verbose 1")
+    changed = route_changed(design, block, before, os.path.join(out_dir, "reports", "5_2_negate_drc.rpt"))
     design.writeDb(os.path.join(out_dir, "5_route.odb"))
 
     added = [inst for inst in block.getInsts() if inst.getName() not in start]
