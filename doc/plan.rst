@@ -771,8 +771,19 @@ fill (``build/kauai_dpd/5_3_eco.odb``):
   tree, and each new flop enters the nearest chain of its clock between two neighbouring
   flops that are not synchronizer stages, so the chains and scan ports stay as they were
 - only the nets whose pins changed lose their wires and are routed again, incrementally
-- the 1.0.1 timing rounds (shift, functional, shift again), fill, extraction and GDS
-  follow as in 1.0.1, with the patched constraints
+- the 1.0.1 timing rounds (shift, functional, shift again) follow as in 1.0.1, with the
+  patched constraints
+- a flat hold round then times the ECO's top with the lanes' routed netlists and
+  parasitics (flow/negate_flat_hold.tcl, one sta session a mode and corner) and puts a
+  BUFx2 hold buffer on the top's side of each lane input pin whose flat hold slack is
+  under 5 ps, one for each 8 ps short (flow/negate_flat_hold.py), legalized with every
+  other cell locked and routed incrementally. The rounds read the lanes through their
+  Liberty views, whose scalar hold times on ``sym_in`` hide what the slew of the top's
+  clock wire at a lane's clock pin does to the lane's own tree; only flat timing shows
+  the 1.0.1 top's shift-mode hold miss from ``host_sym`` into the lanes' FIFO registers
+  (signoff/pending). A pin with under 100 ps of setup at SS would be left and reported;
+  the ``sym_in`` pins keep over 270 ps
+- fill, extraction and GDS follow as in 1.0.1
 
 Sign-off
 --------

@@ -182,17 +182,18 @@ def main():
     write_chains(chains_out, chains)
 
     # REPAIR OF THE NEW LOGIC
-    # The netlist is written with small cells. Before the timing rounds, slew and setup are
-    # repaired here on placement estimates with every 1.0.1 cell held, so only new cells are sized
-    # and only nets of new cells are buffered. Left to the rounds, the tie path missed setup at SS
-    # by 768.6 ps before their repair, and their resizing of new cells that stood side by side could
-    # not be legalized, since each round locks every cell that was placed before it. Buffering is
-    # left out here because a held load pin refuses a buffer in front of it.
+    # The netlist is written with small cells. Before the timing rounds, setup is repaired here on
+    # placement estimates with every 1.0.1 cell held, so only new cells are sized. Left to the
+    # rounds, the tie path missed setup at SS by 768.6 ps before their repair, and their resizing of
+    # new cells that stood side by side could not be legalized, since each round locks every cell
+    # that was placed before it. Buffering is left out here because a held load pin refuses a
+    # buffer in front of it, and so is repair_design: with the 1.0.1 cells held it stops at its
+    # first net (RSZ-3006, a held load pin), as it did unseen in the trials before this stage
+    # stopped on Tcl errors, having changed nothing. Slew is repaired in the rounds.
     for inst in block.getInsts():
         if inst.getName() in start:
             inst.setDoNotTouch(True)
     tcl(design, "estimate_parasitics -placement")
-    tcl(design, "repair_design -slew_margin 10 -cap_margin 10")
     tcl(design, "repair_timing -setup -setup_margin $::env(NEGATE_SETUP_MARGIN) -repair_tns 100 -skip_buffering "
                 "-skip_gate_cloning -skip_pin_swap -skip_buffer_removal")
     for inst in block.getInsts():
