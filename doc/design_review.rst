@@ -276,7 +276,8 @@ Review of the plan after release 1.0
 
 One reading of the plan's section on the releases after 1.0 against the specification, the
 interface and the parts of the RTL, constraints and flow that the change touches. E1 to E4
-concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
+concern the ECO of release 1.1 and E5 the view check of release 1.0.1. E6 was found by the own
+flat check on the fourth ECO trial.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +343,15 @@ concern the ECO of release 1.1 and E5 the view check of release 1.0.1.
      - ``make handoff``'s view check on every view of both levels, largest difference
        0.0012 ps against a tolerance of 0.5 ps, and its self-test, which fails on the
        release 1.0 SS view; met in release 1.0.1 (runs/14_views.rst)
+   * - E6
+     - The ECO's timing rounds read the lanes through their Liberty views, whose hold on
+       ``sym_in`` is a scalar check against the lane's clock pin. The 85 ps of slew on the
+       top's core_clk wire at lane 3's pin slows the lane's own root buffer, which only
+       flat timing shows, so the ECO's top keeps the 1.0.1 top's flat shift-mode hold miss
+       from ``host_sym`` into the FIFO registers (-0.3 ps at FF on the fourth trial).
+     - serious
+     - a flat hold round after the rounds: the ECO's top timed with the lanes' netlists and
+       parasitics, and a hold buffer on the top's side of each lane input pin under 5 ps
+     - the own flat check on the ECO's top: shift hold at FF +4.7 ps on the fifth trial
+       (25 buffers, runs/15_negate_eco.rst) and in the clean make signoff of release 1.1
+       (runs/16_release_1_1.rst)

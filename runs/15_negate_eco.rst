@@ -64,7 +64,14 @@ Trials
      - each slot's tie detected beside its error registers and only the four flags selected by
        ``word_slot`` (tie path from ``word_slot`` 14 cells to 6), 224 cells
      - stage -74.3 ps on estimates, routed clean; functional round from -13.2 ps; rounds changed 5, 15 and
-       0 cells; setup at SS +31.0 ps; sign-off SIGNOFF PASS, 30 passed
+       0 cells; setup at SS +31.0 ps; sign-off SIGNOFF PASS, 30 passed; own flat check missed shift hold
+       at FF by 0.3 ps
+   * - 5
+     - flat hold round after the rounds (a BUFx2 on the top's side of each lane input pin under 5 ps of flat
+       hold slack); the ECO stage stops on Tcl errors, and its repair_design call, which had stopped at its
+       first net unseen, is gone
+     - 25 hold buffers at lane pins, routed clean; setup at SS +32.7 ps; sign-off SIGNOFF PASS, 31 passed;
+       own flat check passed (shift hold at FF +4.7 ps)
 
 Trial 1 also stitched two new flops between the stages of the APB reset synchronizer, which the crossing check
 would fail, and the chain search now skips any link whose first flop is a synchronizer stage or drives the
@@ -170,6 +177,61 @@ the ECO's rounds moved from -2.4 to -0.3 ps, and it is listed in signoff/pending
 the earliest core_clk sink of the top at SS (238.7 ps), on an ungated leaf as the plan asks. ``signoff run
 --release`` on the ECO's configuration on the same build gave SIGNOFF PASS (31 passed, the record compared).
 
-Not run: one uninterrupted make signoff from a clean checkout that builds 1.0.1 and then the ECO, and the ECO
-top's hand-off views, which make handoff does not write yet. The trial ECO stage ran from a script with 8
-threads and the settings of flow/negate.mk, and make took its database as the stage's output.
+Not run on this trial: one uninterrupted make signoff from a clean checkout that builds 1.0.1 and then the ECO,
+and the ECO top's hand-off views, which make handoff did not write then. The trial ECO stage ran from a script
+with 8 threads and the settings of flow/negate.mk, and make took its database as the stage's output.
+
+Trial 5
+-------
+
+The fourth trial's own flat check missed shift-mode hold at FF by 0.3 ps on a path that the ECO does not touch:
+host_sym3[20] through lane 3's sym_in pin into a FIFO register, the 1.0.1 top's own flat miss (-2.4 ps there,
+signoff/pending). The top's rounds cannot see it, since they read the lanes through Liberty views whose hold on
+``sym_in`` is a scalar check against the lane's clock pin, while in the flat netlist the 85 ps of slew on the
+top's core_clk wire at that pin slows the lane's root clock buffer. The fifth trial adds a flat hold round after
+the rounds (flow/negate_flat_hold.tcl and .py): the ECO's top is timed with the lanes' routed netlists and
+parasitics, one sta session a mode and corner (about 2 minutes side by side), and each lane input pin under 5 ps
+of flat hold slack gets a BUFx2_ASAP7_75t_R on the top's side of the pin, one for each 8 ps short, if its setup
+slack at SS is at least 100 ps. The tables of the trial's routed rounds listed 25 such pins (reports/flat_hold.txt)::
+
+    buffered u_lane3/sym_in[20] hold -1.0 ps (shift FF) setup 288.5 ps with 1
+    buffered u_lane3/sym_in[24] hold -0.5 ps (shift FF) setup 292.6 ps with 1
+    buffered u_lane3/sym_in[34] hold 0.7 ps (shift FF) setup 296.1 ps with 1
+    ...
+    buffered u_lane1/sym_in[15] hold 2.0 ps (shift SS) setup 289.0 ps with 1
+    buffered u_lane3/scan_in[3] hold 2.3 ps (shift FF) setup 373.0 ps with 1
+    ...
+    buffered u_lane0/sym_in[34] hold 4.4 ps (shift FF) setup 300.8 ps with 1
+    buffered u_lane1/sym_in[27] hold 4.5 ps (shift SS) setup 291.5 ps with 1
+    cells_added 25
+    nets_rerouted 50
+
+Twenty-one of the pins are lane 3's, which the top's core_clk wire reaches with the most slew. The buffers were
+legalized within 2.5 um of their pins with every other cell locked, and the round's detailed route of the 50 nets
+ended with 0 violations (7 minutes on 6 threads).
+
+The first attempt at this trial showed that the ECO stage's Tcl calls ignored errors: evalTclString returns a
+Tcl error as text, and a THREADS variable missing from a hand-run session had left routing on one thread. The
+stage now stops on a Tcl error, and that at once stopped it at repair_design, which with the 1.0.1 cells held
+stops at its first net (RSZ-3006, a held load pin). The fourth trial's log shows the same error after 0 cells
+resized and 0 buffers, so the call had changed nothing in any trial; it is gone, and slew is repaired in the
+rounds. The setup sizing of the new cells after it resized 103 cells (107 in trial 4) to -74.3 ps against its
+250 ps margin on estimates, as in trial 4.
+
+The trial ran with 6 threads on run 14's build, from the flow of commit 2e1bba3. The rounds changed 5, 23 and 0
+cells. Sign-off of signoff/kauai_dpd_eco.toml gave SIGNOFF PASS with 31 passed (record among them), with the
+frozen figures cells_added 254 (goal 290), cells_removed 0, cells_resized 14, cells_moved 0 and nets_rerouted 465
+(goal 510). The own flat check (flat timing of the patched copy on this build)::
+
+    mode   corner check     WNS ps       TNS ps endpoints  result
+    func   SS     setup       32.7          0.0         0  pass
+    func   SS     hold        14.4          0.0         0  pass
+    func   TT     hold         7.8          0.0         0  pass
+    func   FF     hold         4.7          0.0         0  pass
+    shift  SS     setup     3633.2          0.0         0  pass
+    shift  SS     hold         6.5          0.0         0  pass
+    shift  TT     hold         7.8          0.0         0  pass
+    shift  FF     hold         4.7          0.0         0  pass
+    flat timing PASS (0 misses)
+
+Shift-mode hold at SS rose from +1.7 to +6.5 ps and at FF from -0.3 to +4.7 ps.
