@@ -298,8 +298,8 @@ flat check on the fourth ECO trial.
      - the ECO's patch adds ``cmd_negate`` to ``apb_held`` in the functional SDC, and
        the ECO's configuration adds it to the qualified command arguments
      - the ECO's sign-off: crossings (18 items), exceptions and slack passed on the fourth
-       ECO trial, with ``cmd_negate`` among the qualified arguments; met on the trial,
-       open until a clean make signoff (runs/15_negate_eco.rst)
+       and fifth ECO trials and in run 16's clean make signoff, with ``cmd_negate`` among
+       the qualified arguments; met (runs/16_release_1_1.rst)
    * - E2
      - The routed netlist has no carry-in on the scale stage, and inverting the error
        alone gives ``-e - 1``, wrong on every tie (e = 1 at step 1 gives -1 for 0).
@@ -311,7 +311,8 @@ flat check on the fourth ECO trial.
        increment or with two slots' ties swapped; the ``negate`` run at steps 1, 2 and
        11 with ties and both rails, exact. The first netlist detected the tie after a
        slot mux and missed setup at SS by 25.5 and 9.6 ps; with each slot's tie detected
-       beside its registers the fourth trial met it (+31.0 ps); met on the trial
+       beside its registers the fourth trial met it (+31.0 ps), and run 16 (+32.7 ps);
+       met
    * - E3
      - The nearest clock leaf to the scale stage is gated by the LMS engine's clock
        gate, which is off in the idle cycle in which the core copy of ``negate``
@@ -320,8 +321,8 @@ flat check on the fourth ECO trial.
      - the core copy hangs on an ungated core_clk leaf of the register tree
      - the ``negate`` run (a negate batch right after a core reset and after a batch
        with ``negate`` 0, exact against the model), passed on the patched RTL and on the
-       ECO trials' netlists (gatesim); equivalence of clocks and next states, passed;
-       met on the trial
+       ECO trials' netlists and in run 16 (gatesim); equivalence of clocks and next
+       states, passed; met
    * - E4
      - Goals on the cells added and nets re-routed, taken from the ECO netlist alone,
        are overrun by the ECO's own timing rounds (26 cells and 52 nets at the top in
@@ -331,7 +332,8 @@ flat check on the fourth ECO trial.
      - the second trial of the whole ECO flow added 199 cells and re-routed 373 nets
        (188 and 321 in the ECO stage), and the goals were set at 250 and 470; the
        fourth trial, with the larger netlist, added 229 and re-routed 405 and passed
-       them, and the goals are now 290 and 510, a quarter above it
+       them, and the goals are now 290 and 510, a quarter above it; with the flat hold
+       round (E6) the fifth trial and run 16 added 254 and re-routed 465, within them
    * - E5
      - The views are written without a driving cell on the clock port, while the clock
        check reads the SDC's driver, so a check of the arcs against the clock check's
@@ -352,6 +354,6 @@ flat check on the fourth ECO trial.
      - serious
      - a flat hold round after the rounds: the ECO's top timed with the lanes' netlists and
        parasitics, and a hold buffer on the top's side of each lane input pin under 5 ps
-     - the own flat check on the ECO's top: shift hold at FF +4.7 ps on the fifth trial
-       (25 buffers, runs/15_negate_eco.rst) and in the clean make signoff of release 1.1
-       (runs/16_release_1_1.rst)
+     - the own flat check on the ECO's top: shift hold +6.5 ps at SS and +4.7 ps at FF
+       on the fifth trial (25 buffers, runs/15_negate_eco.rst) and in run 16's clean make
+       signoff of release 1.1 (runs/16_release_1_1.rst); met

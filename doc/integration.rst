@@ -538,8 +538,10 @@ through the lane pins into the ``u_fifo.memory`` registers of lanes 3 and 1. The
 core_clk wire to ``u_lane3`` takes 26.7 ps and arrives with 85 ps of slew at FF, which
 slows the lane's root clock buffer by 13 ps, but the lane's view gives ``sym_in``
 scalar hold times, so neither level's own run can see it. Release 1.0.1 changes no
-layout, so these misses stand (``signoff/pending``). A tester that launches host data in
-shift mode should hold it at least 2.4 ps past the scan clock edge at the block's pins.
+layout, so these misses stand for 1.0.1 (``signoff/pending``), and a tester that launches
+host data in shift mode into a 1.0.1 block should hold it at least 2.4 ps past the scan
+clock edge at the block's pins. Release 1.1 closes them with hold buffers on the top's
+side of the lane pins (see Release 1.1).
 Hold buffers take 1.17% of the lane's standard-cell area and 2.51% of the top's own,
 against 8% at each level.
 
@@ -923,10 +925,11 @@ failed on its broken input, as it must.
 
 Flat timing misses shift-mode hold by 2.4 ps at FF (9 endpoints) and 0.6 ps at SS (1
 endpoint), on host paths into the FIFO registers of lanes 1 and 3 (see Timing). Release
-1.0's flat pass rested on nets that the flat session read only in part. The fix needs
-more hold margin on the lane's ``sym_in`` pins in shift mode, as the lane keeps on its
-DAC pins, and so a new layout of both levels. The block is therefore signed off by the
-sign-off command at both levels, but not by the project's own flat check.
+1.0's flat pass rested on nets that the flat session read only in part. Release 1.0.1 is
+therefore signed off by the sign-off command at both levels, but not by the project's own
+flat check. Release 1.1's ECO puts a hold buffer on the top's side of each lane input pin
+that flat timing finds under 5 ps, without a new layout of the lane, and its top passes the
+flat check (see Release 1.1).
 
 No fault is left in the views. Release 1.0 wrote the top's Liberty views with wrong
 clock-tree arcs, at SS a core_clk max below its min and at every corner lane clock arcs
@@ -991,3 +994,28 @@ check passed, with at most 0.0012 ps between a view and its session. The views n
 these notes were read from the build tree (``build/LEVEL/``), and the hand-off's copies
 of the GDS, LEF, Liberty and netlist are identical to them. Its MANIFESTs name the
 checkout as 86951f7.
+
+Release 1.1
+===========
+
+Release 1.1 (commit 2e1bba3, signed off by run 16) is the 1.0.1 top with the monitor
+polarity ECO: ALIGN0 to ALIGN3 bit 17, ``negate`` (see the Kauai-DPD interface). The
+ECO's sign-off keeps the 1.0.1 top's pins, pin order, outline and every cell's place
+(``[frozen]``), so the LEF abstract, the pins and the power grid that integration sees
+are those of 1.0.1, and the lane is unchanged. ``make handoff`` writes the release 1.1
+top's views into ``build/handoff/kauai_dpd_eco/`` under the 1.0.1 file names (the cell
+is still ``kauai_dpd``): GDS, LEF, Liberty at SS, TT and FF with the same view check,
+netlist, SPEF, cell checks and the two modes' SDCs as the patch leaves them. The
+per-corner resolved SDCs and timing excerpts are written for the 1.0.1 levels only, so
+for release 1.1 the SDC is read on the layout as the constraints in this repository are.
+
+The ECO adds 254 cells to the top: 224 of its netlist (six flops, their next-state
+logic and the scale stage's correction), 5 from its timing rounds, and 25 BUFx2 hold
+buffers in front of lane input pins, 20 of them on ``host_sym3`` bits at lane 3's north
+edge. These buffers close a hold miss in shift mode that only flat timing shows (the
+1.0.1 top's 2.4 ps at FF, see Timing): with them, flat shift-mode hold is +6.5 ps at SS
+and +4.7 ps at FF, and the ``host_sym`` pins keep over 270 ps of setup at SS. The
+top's functional setup at SS falls from +83.9 to +32.7 ps, on the update register of the
+LMS engine from the core copy of ``negate``, inside the block. Clock insertion and skew
+are within 1 ps of 1.0.1's (core_clk 238.5 to 293.7 ps at SS, 64.4 ps of skew across the
+levels). Figures are from run 16's build (runs/16_release_1_1.rst).

@@ -796,3 +796,8 @@ qualified crossing and the functional SDC's ``apb_held`` name ``cmd_negate`` wit
 other held arguments. ``make signoff`` builds 1.0.1 and then the ECO, signs off the
 lane, the 1.0.1 top and the ECO's top, and runs the own checks on the ECO's top from
 the patched copy.
+
+Release 1.1 was signed off by run 16, one ``make signoff`` from a clean checkout of commit
+2e1bba3: SIGNOFF PASS for the lane, the 1.0.1 top and the ECO's top, and every own check
+passed on the ECO's top (runs/16_release_1_1.rst). ``make handoff`` writes the ECO top's
+views into ``build/handoff/kauai_dpd_eco``.

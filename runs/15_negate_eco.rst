@@ -7,8 +7,9 @@ timing rounds with the patched constraints, fill, extraction, GDS and the ECO's 
 second trial passed every sign-off check but setup, which it missed by 25.5 ps at SS on the tie path, and the
 third, with more setup margin in the ECO stage and the functional round, missed by 9.6 ps. The fourth trial
 detects the tie of each error slot beside its own registers, and its ECO top ended SIGNOFF PASS with 30 checks
-passed (+31.0 ps of setup at SS). It was built on run 14's build from the working tree and not by one
-uninterrupted make signoff from a clean checkout, so release 1.1 is not signed off.
+passed (+31.0 ps of setup at SS), but the own flat check missed shift-mode hold by 0.3 ps. The fifth trial adds
+a flat hold round and passed both. These trials were built on run 14's build from the working tree; release 1.1
+was signed off by run 16, one make signoff from a clean checkout (runs/16_release_1_1.rst).
 
 .. image:: 15_kauai_dpd_eco.png
 

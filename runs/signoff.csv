@@ -32,16 +32,16 @@ kauai_dpd,wire_length_um,130066
 kauai_dpd_eco,bench_dac_codes_per_cycle,100
 kauai_dpd_eco,bench_window_from_ns,71509.6
 kauai_dpd_eco,bench_window_to_ns,73817.5
-kauai_dpd_eco,cell_area_um2,915.624
+kauai_dpd_eco,cell_area_um2,917.432
 kauai_dpd_eco,core_area_um2,52207.6
 kauai_dpd_eco,die_area_um2,53190.2
 kauai_dpd_eco,excepted_endpoints,475
 kauai_dpd_eco,exceptions,30
-kauai_dpd_eco,hold_slack_ns,0.005278
+kauai_dpd_eco,hold_slack_ns,0.005322
 kauai_dpd_eco,max_delays_ns,13.2941
 kauai_dpd_eco,period_ns,0.941176
-kauai_dpd_eco,power_mw,85.7115
-kauai_dpd_eco,setup_slack_ns,0.030999
+kauai_dpd_eco,power_mw,85.7203
+kauai_dpd_eco,setup_slack_ns,0.032721
 kauai_dpd_eco,synth_cells,5329
 kauai_dpd_eco,timed_endpoints,8245
-kauai_dpd_eco,wire_length_um,136003
+kauai_dpd_eco,wire_length_um,136071

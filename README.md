@@ -12,13 +12,13 @@ The routed top of run 13 (runs/13_signoff.rst, fill left out): the four lanes (h
 in the north strip and their DAC pins in the south strip, and the SRAM tower with the top's own logic in the west.
 The channels between lanes carry wires only.
 
-**Both levels end SIGNOFF PASS, but the block misses the project's own flat timing check.** Release 1.0.1
-(commit 86951f7, run 14) corrected the hand-off views and the flat check's reading of the parasitics, and
-changes no layout. With each net through a lane pin read whole, flat shift-mode hold misses by 2.4 ps at FF (9
-endpoints) and 0.6 ps at SS (1 endpoint), from host_sym into two lanes' FIFO registers (signoff/pending).
-Release 1.0's flat pass had rested on nets that were read in part. Release 1.1, the monitor polarity ECO, has
-passed sign-off on a trial build (runs/15_negate_eco.rst) but has not been built by one uninterrupted `make
-signoff` from a clean checkout, so it is not signed off (see Release).
+**Release 1.1 (commit 2e1bba3, run 16) is signed off: one uninterrupted `make signoff` from a clean checkout
+gave SIGNOFF PASS for the lane, the 1.0.1 top and release 1.1's top, and every own check passed on release 1.1's
+top.** Release 1.1 adds the monitor polarity bit as a functional ECO on the routed 1.0.1 top, with a flat hold
+round that puts 25 hold buffers at lane input pins (see Release 1.1). The 1.0.1 top itself still misses the
+project's own flat timing check in shift mode, by 2.4 ps at FF (9 endpoints) and 0.6 ps at SS (1 endpoint), from
+host_sym into two lanes' FIFO registers (signoff/pending); release 1.0's flat pass had rested on nets that were
+read in part, and release 1.0.1 changed no layout.
 
 ## Targets and results
 
@@ -76,18 +76,20 @@ but flat timing, and each self-test failed on its broken input as it must (runs/
 - The flat check had read the lanes' SPEF before the top's, so every net through a lane pin lost the lane's half.
   It now reads the top's first. With the nets whole, flat shift-mode hold misses by 2.4 ps at FF (9 endpoints)
   and 0.6 ps at SS (1 endpoint) from host_sym into the FIFO registers of lanes 1 and 3, since the lane's view
-  gives sym_in scalar hold times and hides the 85 ps of clock slew at its core_clk pin. The fix needs hold margin
-  on the lane's sym_in pins in shift mode and a new layout of both levels, so the miss stands in signoff/pending.
+  gives sym_in scalar hold times and hides the 85 ps of clock slew at its core_clk pin. Release 1.0.1 changes no
+  layout, so the miss stands in signoff/pending for the 1.0.1 top; release 1.1 closes it with hold buffers on the
+  top's side of the lane pins.
 - No hand-off fault is open. Release 1.0 wrote the top's Liberty views with wrong clock-tree arcs (at SS a
   core_clk max of 175.2 ps below its min of 214.0 ps, and lane clock arcs that stopped at the lane pins). Release
   1.0.1 writes them from the sinks' own latencies, and `make handoff` reads every view back.
 
 The smallest margins left are functional hold in the flat run (+4.7 ps at FF), lane shift-mode hold at FF
-(+2.8 ps) and the top's core_clk skew (54.8 ps against 60 ps).
+(+2.8 ps) and the top's core_clk skew (54.8 ps against 60 ps, 55.2 ps in release 1.1).
 
-Release 1.1, the monitor polarity ECO, is built and tried: its fourth trial on run 14's build ended SIGNOFF PASS
-for the ECO's top (30 checks, setup at SS +31.0 ps, 229 cells added, no 1.0.1 cell moved), and its function
-checks pass in CI. It still needs one uninterrupted `make signoff` from a clean checkout (see Release).
+Release 1.1 is signed off by run 16 (runs/16_release_1_1.rst): its clean `make signoff` rebuilt the lane and
+the 1.0.1 top with run 13's layout to the byte (DEF, netlist and lane views), built the ECO's top, and signed
+off all three. Its own checks passed on the ECO's top, flat timing included (shift-mode hold at FF +4.7 ps).
+Make's exit status was 2, from the 1.0.1 top's flat check above.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the lane and then on the top, and runs the
 project's own checks with their self-tests: flat timing, clock insertion and skew, the ECO's agreement with
@@ -116,6 +118,11 @@ team.
 | view check | LEVEL/view_check_SS.txt, _TT, _FF | build/handoff/LEVEL/view_check_CORNER.txt | the level's Liberty view and a session with the writer's settings |
 | timing at three corners | timing/timing.rst | timing-excerpts | one session a level, mode and corner, and the flat timing run |
 
+`make handoff` also writes the views of release 1.1's top (the ECO) into build/handoff/kauai_dpd_eco/ with the
+1.0.1 top's file names, since the cell is still `kauai_dpd`: GDS, LEF, the three Liberty views with the same view
+check, netlist, SPEF, cell checks and the patched SDCs of both modes as eco/negate.patch leaves them
+(flow/negate.mk). The per-corner resolved SDCs and timing excerpts are written for the 1.0.1 levels only.
+
 The SDC in constraints/ sources the sign-off helper, whose port delays count from the register nearest the mean
 clock arrival. The hand-off SDC is therefore written by a session that has read it on the final layout, once a
 corner, because that register is not the same at every corner, and it stands alone (ps and fF). Timing figures
@@ -128,7 +135,7 @@ pin, which rest on the lane's Liberty view.
 | --- | --- | --- | --- |
 | 1.0 | 58e36ae | run 13: clean `make signoff`, SIGNOFF PASS at both levels, every own check passed; `--release` PASS (28 and 30) | first release |
 | 1.0.1 | 86951f7 | run 14: `make signoff` on run 13's build, SIGNOFF PASS at both levels (28 and 30), flat timing missed; `--release` PASS (28 and 30); `make handoff` with every view check passed | views and flat check; no layout change |
-| 1.1 | none yet | not signed off; the ECO's top passed sign-off on a trial build (runs/15_negate_eco.rst) | monitor polarity bit, as an ECO on the 1.0.1 top |
+| 1.1 | 2e1bba3 | run 16: clean `make signoff`, SIGNOFF PASS for the lane (26), the 1.0.1 top (28) and the ECO's top (29), every own check on the ECO's top passed; `--release` PASS (28, 30 and 31); `make handoff` with every view check passed | monitor polarity bit, as an ECO on the 1.0.1 top, with a flat hold round |
 
 Release 1.0.1 corrects the hand-off views and changes no layout or RTL. The view writer writes each Liberty
 view's clock-tree arcs again from the sinks' own latencies (flow/abstract.tcl), and `make handoff` reads every
@@ -144,10 +151,35 @@ Its RTL, model, bench, vector and constraint changes are eco/negate.patch, which
 sources (build/eco/src), so that the 1.0.1 sources still build the 1.0.1 databases. Its sign-off configuration is
 signoff/kauai_dpd_eco.toml, and CI runs its lock, design, bench, coverage and mutants. The ECO stage
 (flow/negate_eco.py with flow/negate_eco_netlist.py) adds the ECO netlist to the 1.0.1 top before fill without
-moving a 1.0.1 cell, and the 1.0.1 timing rounds, fill, extraction and GDS follow. Its fourth trial on run 14's
-build ended SIGNOFF PASS (30 passed) with +31.0 ps of setup at SS. Release 1.1 has no release commit yet: it
-needs one uninterrupted `make signoff` from a clean checkout, which also runs the own checks on the ECO's top, and
-its hand-off views are not written by `make handoff` yet.
+moving a 1.0.1 cell, and the 1.0.1 timing rounds follow. A flat hold round (flow/negate_flat_hold.tcl and .py)
+then times the ECO's top with the lanes' netlists and parasitics and puts a BUFx2 on the top's side of each lane
+input pin with under 5 ps of flat hold slack: the rounds read the lanes through views whose scalar sym_in hold
+hides the 1.0.1 top's flat shift-mode miss (design review E6). Fill, extraction and GDS follow as in 1.0.1, and
+`make handoff` writes the ECO top's views (see Hand-off). Five trials on run 14's build led to this flow
+(runs/15_negate_eco.rst).
+
+Targets of release 1.1's top, all from run 16 (its sign-off of signoff/kauai_dpd_eco.toml, make eco-checks and
+the ECO's reports); the lane is unchanged and keeps the figures above.
+
+| target | specification or goal | measured | source |
+| --- | --- | --- | --- |
+| function of `negate` | batch with `-e`, exact against the patched model | bench 19 of 19 items, 10 runs incl. `+test=negate` | sign-off bench, run 16 |
+| equivalence | ECO's top equal to the patched RTL and its synthesis | equiv 6 of 6, rtl 6 of 6 | sign-off, run 16 |
+| frozen 1.0.1 top | pins, pin order, outline, placement kept | 0 cells moved, 0 removed, 14 resized in place | sign-off frozen, run 16 |
+| cells added | goal 290 | 254 (224 ECO netlist, 25 flat hold buffers, 5 in the rounds) | sign-off goals, run 16 |
+| nets re-routed | goal 510 | 465 | sign-off goals, run 16 |
+| setup at SS, extracted, 5% OCV | met | top +32.7 ps (update register from the core copy of `negate`); flat +32.7 ps | sign-off and flat timing, run 16 |
+| hold at SS, TT, FF, functional mode | met | top +26.3, +12.2, +5.3 ps; flat +14.4, +7.8, +4.7 ps | sign-off and flat timing, run 16 |
+| hold in shift mode | met | top +17.5, +12.2, +5.3 ps; flat +6.5, +7.8, +4.7 ps | sign-off and flat timing, run 16 |
+| clock insertion and skew at SS | core_clk 595 ps, skew 60 ps a level and 100 ps across; apb_clk 350 ps, 80 ps | core_clk 238.5 to 293.7 ps, skew 55.2 ps, 64.4 ps across the levels; apb_clk 12.7 ps | clock check, run 16 |
+| hold buffers | under 8% of cell area | 2.63% (330 cells, 25 of them the flat hold round's) | cell checks, run 16 |
+| SLVT share | at most 28% of cells | top 10.42%, block 10.20% | cell checks, run 16 |
+| static IR drop | top 2% | 1.36% | sign-off, run 16 |
+| DRC, LVS, routing | clean | clean, 0 router violations | sign-off, run 16 |
+| power, workload at TT | reported | 85.72 mW (85.69 in 1.0.1) | sign-off, run 16 |
+| coverage of lines and branches | 90% | 98.1% lines, 96.5% branches | sign-off coverage, run 16 |
+| mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | sign-off, run 16 |
+| scan flush | every chain shifts with all D pins unknown | 20 chains, 13,261 scan flops, 0 failed | scan flush, run 16 |
 
 ## Tools
 
@@ -164,5 +196,7 @@ make ci
 This is what `.ci/run` calls. It runs the model's own check, the bench of each level on the RTL with its
 coverage and mutants, the same for the patched sources of release 1.1, the lane through global placement with the floorplan and scan check and
 `signoff run --early`, and the top's early sign-off on its synthesized netlist with the lane's placed views
-(about 18 minutes on this machine with other runs beside it). `make kauai_dpd-gds` builds both levels to GDS into build/, and `make signoff` adds
-the sign-off runs and the own checks (2 hours 7 minutes on 8 threads in run 13).
+(17 minutes on this machine in a clean clone with an empty HOME, beside other runs). `make kauai_dpd-gds` builds
+both levels to GDS into build/, and `make signoff` adds the sign-off runs and the own checks, then the ECO's top
+of release 1.1 with its sign-off and own checks (2 hours 46 minutes on 8 threads in run 16; 2 hours 7 minutes for
+both levels alone in run 13).
