@@ -86,6 +86,11 @@ endef
 # arrivals, so they differ only by rounding, at most 0.0012 ps on run 13's layout
 # (runs/14_views.rst). The tolerance of 0.5 ps is far above that and far below the faults
 # that the check is for (107 ps on core_clk at SS in release 1.0).
+# A top's check also compares every figure of the view that ships (port checks, clock-tree
+# arcs, clock-to-output and pin-to-pin arcs) with the flat view, and fails where one lies on
+# its optimistic side by more than the same tolerance: a setup or hold requirement, a max arc
+# or a transition too small, a min clock-tree arc too large. It also fails where the view that
+# ships is more optimistic than the view as written.
 VIEW_TOLERANCE_PS := 0.5
 view_check_inputs := flow/view_session.tcl flow/checks/view_check.tcl flow/checks/view_check.py
 
@@ -101,10 +106,49 @@ view-check-selftest: $(BUILD)/kauai_dpd/view_reference_SS.txt
 	grep -Eq '^lane_clk0 +rise .*FAIL: min is not the earliest sink' $(SELFTEST)/view_check_release_1_0.txt
 	@echo "view-check-selftest: the check failed on the release 1.0 view"
 
+# VIEWS OF A TOP HELD TO FLAT TIMING
+# A top's views read the lanes through the lanes' views, whose checks on the lane pins are
+# scalar and taken at the clock-pin slew of the lane's own session, so they can be optimistic
+# on the host pins by several ps. Each corner of a top therefore also gets a view written by
+# the same writer with the lanes flat (flow/checks/flat_view.tcl: the lanes' routed netlists
+# and SPEF read as the flat check reads them, with the view writer's own settings), and the
+# view that ships takes, figure by figure, the pessimistic one of the two (flow/hold_view.py).
+# The flat check's own sessions are not the reference, since their SDC driver on the clock
+# ports moves the earliest core_clk sink at SS by 34.8 ps.
+FLAT_VIEW_LEVELS := kauai_dpd
+flat_view_inputs := flow/checks/flat_view.tcl flow/checks/load_design.tcl flow/clock_tree_arcs.tcl
+
+# $(1) folder of the top, $(2) corner, $(3) sta settings of the flat session, $(4) files they name
+define flat_view
+$(BUILD)/$(1)/stamps/flat_view_$(2): $(BUILD)/$(1)/6_final.odb $(BUILD)/dpd_lane/6_final.odb FORCE
+	$$(call stamp,$(1),$(4) $(flat_view_inputs),)
+
+$(BUILD)/$(1)/flat_view_$(2).lib: $(BUILD)/$(1)/stamps/flat_view_$(2)
+	$$(call check_sta,$(3),flow/checks/flat_view.tcl,$(BUILD)/$(1)/logs/9_flat_view_$(2).log)
+
+$(BUILD)/$(1)/handoff_view_$(2).lib: $(BUILD)/$(1)/kauai_dpd_$(2).lib $(BUILD)/$(1)/flat_view_$(2).lib flow/hold_view.py \
+    flow/checks/view_check.py
+	@mkdir -p $(BUILD)/$(1)/reports
+	$(CHECK_PYTHON) flow/hold_view.py --view $(BUILD)/$(1)/kauai_dpd_$(2).lib --flat-view $(BUILD)/$(1)/flat_view_$(2).lib \
+	  --output $$@ --log $(BUILD)/$(1)/reports/hold_view_$(2).txt
+endef
+
+# The flat session's files: $(1) mode, $(2) corner
+flat_view_files = $(call final_view,kauai_dpd).v $(call final_view,dpd_lane).v $(call top_spef,$(2)) \
+  $(call final_view,dpd_lane)_$(2).spef constraints/kauai_dpd_$(1).sdc constraints/dpd_lane_$(1).sdc
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_view,kauai_dpd,$(corner),$(call flat_env,func,$(corner)),\
+  $(call flat_view_files,func,$(corner)))))
+
 # The abstract step writes the three corners' Liberty together, and the final stage the SPEF.
+# A top ships its view held to flat timing, and its view check compares that view with the
+# flat one as well.
+shipped_view = $(BUILD)/$(1)/$(if $(filter $(1),$(FLAT_VIEW_LEVELS)),handoff_view_$(2),$(1)_$(2)).lib
+flat_check_args = $(if $(filter $(1),$(FLAT_VIEW_LEVELS)),--flat-view $(BUILD)/$(1)/flat_view_$(2).lib \
+  --held-view $(BUILD)/$(1)/handoff_view_$(2).lib)
+
 # $(1) level, $(2) corner
 define corner_views
-$(HANDOFF)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/view_check_$(2).txt
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(call shipped_view,$(1),$(2)) $(HANDOFF)/$(1)/view_check_$(2).txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -117,11 +161,11 @@ $(BUILD)/$(1)/view_reference_$(2).txt: $(BUILD)/$(1)/$(1)_$(2).lib $(view_check_
 	  $$(OPENROAD) flow/checks/view_check.tcl)
 	mv $$@.part $$@
 
-$(HANDOFF)/$(1)/view_check_$(2).txt: $(BUILD)/$(1)/view_reference_$(2).txt
+$(HANDOFF)/$(1)/view_check_$(2).txt: $(BUILD)/$(1)/view_reference_$(2).txt $(call shipped_view,$(1),$(2))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports
 	$(CHECK_PYTHON) flow/checks/view_check.py --view $(BUILD)/$(1)/$(1)_$(2).lib --reference $$< \
 	  $(if $($(1)_BLOCK_LIB),--block-view $(subst CORNER,$(2),$($(1)_BLOCK_LIB))) --tolerance-ps $(VIEW_TOLERANCE_PS) \
-	  --report $(BUILD)/$(1)/reports/view_check_$(2).txt > /dev/null || \
+	  $(call flat_check_args,$(1),$(2)) --report $(BUILD)/$(1)/reports/view_check_$(2).txt > /dev/null || \
 	  { grep -v 'pass$$$$' $(BUILD)/$(1)/reports/view_check_$(2).txt; exit 1; }
 	cp $(BUILD)/$(1)/reports/view_check_$(2).txt $$@
 endef
@@ -138,8 +182,8 @@ manifest_row = printf '%s\t%s\t%s\t%s\t%s\n' "$(notdir $(1))" "$(2)" "$(3)" "$(4
 define level_manifest
 	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).gds,layout with the kit's cells merged (the kit's SRAMs have no layout and stay empty cells),$(BUILD)/$(1)/6_final.gds,$(BUILD)/$(1)/6_final.def)
 	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).lef,abstract LEF,$(BUILD)/$(1)/$(1).lef,$(BUILD)/$(1)/6_final.odb)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes,$(BUILD)/$(1)/$(1)_$(corner).lib,$(BUILD)/$(1)/6_final.odb with 6_final.spef and constraints/$(1)_func.sdc);)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/view_check_$(corner).txt,check of the $(corner) view: clock-tree arcs against the earliest and latest sink and setup and hold arcs of a few inputs against the writer's own session,$(HANDOFF)/$(1)/view_check_$(corner).txt,$(BUILD)/$(1)/$(1)_$(corner).lib and $(BUILD)/$(1)/view_reference_$(corner).txt);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes$(if $(filter $(1),$(FLAT_VIEW_LEVELS)), and held figure by figure to the same writer's view with the lanes flat),$(call shipped_view,$(1),$(corner)),$(BUILD)/$(1)/6_final.odb with 6_final.spef and constraints/$(1)_func.sdc$(if $(filter $(1),$(FLAT_VIEW_LEVELS)), and $(BUILD)/$(1)/flat_view_$(corner).lib));)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/view_check_$(corner).txt,check of the $(corner) view: clock-tree arcs against the earliest and latest sink and setup and hold arcs of a few inputs against the writer's own session$(if $(filter $(1),$(FLAT_VIEW_LEVELS)), and every figure of the view that ships against the flat view),$(HANDOFF)/$(1)/view_check_$(corner).txt,$(BUILD)/$(1)/$(1)_$(corner).lib and $(BUILD)/$(1)/view_reference_$(corner).txt$(if $(filter $(1),$(FLAT_VIEW_LEVELS)), and $(BUILD)/$(1)/flat_view_$(corner).lib));)
 	@$(call manifest_row,$(HANDOFF)/$(1)/$(1).v,final netlist with scan chains and without supply pins,$(BUILD)/$(1)/6_final.v,$(BUILD)/$(1)/6_final.odb)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(corner).spef,parasitics for $(corner). The kit has one extraction rule set so all three corners are one extraction (6_final.spef),$(BUILD)/$(1)/6_final_$(corner).spef,$(BUILD)/$(1)/6_final.odb);)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc,self-contained SDC of the $(mode) mode at $(corner): write_sdc of the signed-off constraints/$(1)_$(mode).sdc with its port delays resolved on the clock arrivals of this corner,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc,$(BUILD)/$(1)/6_final.odb with 6_final_$(corner).spef);))

@@ -6,6 +6,7 @@ import sys
 UNIT = re.compile(r"\\?([A-Za-z][A-Za-z0-9_]*)")
 BUFFER = re.compile(r"(rebuffer|split|input|output|wire|max_|place|load_slew|scan_en_port)")
 PALETTE = [0xd03030, 0x2080e0, 0x20a040, 0xe09000, 0x9040c0, 0x00a0a0, 0xc06080, 0x808000]
+MARK_PALETTE = [0xff00ff, 0x000000, 0xffd000]
 
 
 # Two passes: 'dump' in OpenROAD's Python writes the boxes, 'draw' in KLayout's Python renders them
@@ -17,7 +18,8 @@ def dump(db_path, boxes_path):
     design.readDb(db_path)
     block = design.getBlock()
     units = os.environ.get("PICTURE_UNITS", "").split()
-    marked = os.environ.get("PICTURE_MARK", "").split()
+    # PATTERN or PATTERN=GROUP: instances drawn as marked, in the group's own colour if named.
+    marked = [entry.partition("=") for entry in os.environ.get("PICTURE_MARK", "").split()]
     lines = []
     die = block.getDieArea()
     lines.append(f"die {die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}")
@@ -32,8 +34,9 @@ def dump(db_path, boxes_path):
         name = inst.getName()
         if master.getType() == "CORE_SPACER":
             continue
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in marked):
-            kind = "marked"
+        mark = next((group for pattern, _, group in marked if fnmatch.fnmatchcase(name, pattern)), None)
+        if mark is not None:
+            kind = f"marked_{mark}" if mark else "marked"
         elif master.isBlock():
             kind = "macro"
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP"):
@@ -57,11 +60,19 @@ def draw(boxes_path, png_path, width, height):
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     layers = {}
+    # Marked cells are drawn at least 1/150 of the die's width across, so that a single buffer shows.
+    smallest = 0
     for line in open(boxes_path):
         kind, *coords = line.split()
+        coords = [int(value) for value in coords]
+        if kind == "die":
+            smallest = (coords[2] - coords[0]) // 150
         if kind not in layers:
             layers[kind] = layout.layer(kdb.LayerInfo(len(layers) + 1, 0, kind))
-        top.shapes(layers[kind]).insert(kdb.Box(*map(int, coords)))
+        box = kdb.Box(*coords)
+        if kind.startswith("marked") and box.width() < smallest:
+            box = box.enlarged((smallest - box.width()) // 2, max(0, (smallest - box.height()) // 2))
+        top.shapes(layers[kind]).insert(box)
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
@@ -74,7 +85,10 @@ def draw(boxes_path, png_path, width, height):
             units.append(unit.split("=")[1])
     for index, unit in enumerate(units):
         fixed[unit] = (PALETTE[index % len(PALETTE)], 0)
-    order = ["logic", "buffers", "tap", "flops"] + units + ["marked", "macro", "blockage", "die"]
+    marks = sorted(kind for kind in layers if kind.startswith("marked_"))
+    for index, kind in enumerate(marks):
+        fixed[kind] = (MARK_PALETTE[index % len(MARK_PALETTE)], 0)
+    order = ["logic", "buffers", "tap", "flops"] + units + ["marked"] + marks + ["macro", "blockage", "die"]
     for kind in (k for k in order if k in layers):
         color, pattern = fixed[kind]
         props = lay.LayerPropertiesNode()

@@ -15,8 +15,8 @@ $(foreach var,$(filter kauai_dpd_%,$(.VARIABLES)),\
 kauai_dpd_eco_RTL_FILES   := $(addprefix $(ECO_SRC)/,$(kauai_dpd_RTL_FILES))
 kauai_dpd_eco_SDC         := $(ECO_SRC)/constraints/kauai_dpd_func.sdc
 kauai_dpd_eco_SHIFT_SDC   := $(ECO_SRC)/constraints/kauai_dpd_shift.sdc
-# The ECO's new cells are drawn in red.
-kauai_dpd_eco_PICTURE_MARK  := eco_negate* *negate*
+# The ECO's new cells are drawn in magenta and the flat hold round's buffers in black.
+kauai_dpd_eco_PICTURE_MARK  := eco_negate*=eco *negate*=eco hold_flat_*=flat_hold
 
 # ECO STAGE
 # The new logic is sized on placement estimates before the timing rounds, with 250 ps of setup
@@ -172,10 +172,68 @@ ECO_SIGNOFF := signoff-kauai_dpd_eco eco-checks
 # HAND-OFF OF THE ECO'S TOP
 # The ECO's top keeps the cell name kauai_dpd, so its views in build/handoff/kauai_dpd_eco carry the
 # 1.0.1 top's file names. The Liberty views are written as the 1.0.1 top's are (flow/abstract.tcl,
-# one corner a session, with the patched SDC) and go through the view check of release 1.0.1.
-# The SDCs are the patched sources; the resolved per-corner SDCs and timing excerpts of
-# flow/timing_excerpts.tcl are written for the 1.0.1 levels only.
+# one corner a session, with the patched SDC), held to the same writer's view with the lanes flat,
+# and go through the view check of the 1.0.1 top, flat comparison included. Its SDCs are resolved
+# and its timing excerpted at each corner as the 1.0.1 levels' are (flow/timing_excerpts.tcl),
+# with the patched constraints, and the flat rows come from the ECO's own flat run.
 ECO_HANDOFF := $(HANDOFF)/kauai_dpd_eco
+
+# FLAT VIEWS OF THE ECO'S TOP
+# $(1) mode, $(2) corner
+eco_flat_env = $(call sta_env,kauai_dpd,$(1),$(2),$(ECO_TOP)/6_final.v $(BUILD)/dpd_lane/6_final.v,$(ECO_TOP)/6_final_$(2).spef) \
+  CHECK_SDC=$(ECO_SRC)/constraints/kauai_dpd_$(1).sdc CHECK_BLOCK=dpd_lane \
+  CHECK_BLOCK_SPEF=$(BUILD)/dpd_lane/6_final_$(2).spef CHECK_BLOCK_SDC=$(ECO_SRC)/constraints/dpd_lane_$(1).sdc
+eco_flat_view_files = $(ECO_TOP)/6_final.v $(BUILD)/dpd_lane/6_final.v $(ECO_TOP)/6_final_$(2).spef \
+  $(BUILD)/dpd_lane/6_final_$(2).spef $(ECO_SRC)/constraints/kauai_dpd_$(1).sdc $(ECO_SRC)/constraints/dpd_lane_$(1).sdc
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_view,kauai_dpd_eco,$(corner),$(call eco_flat_env,func,$(corner)),\
+  $(call eco_flat_view_files,func,$(corner))))\
+  $(eval $(ECO_TOP)/stamps/flat_view_$(corner): $(ECO_SRC)/design.json))
+
+# The flat comparison must fail on the FF view of the ECO's top as the writer wrote it, whose
+# hold requirements on the host pins lie below flat timing's.
+.PHONY: flat-view-check-selftest
+flat-view-check-selftest: $(ECO_TOP)/view_reference_FF.txt $(ECO_TOP)/flat_view_FF.lib
+	@mkdir -p $(SELFTEST)
+	! $(CHECK_PYTHON) flow/checks/view_check.py --view $(ECO_TOP)/kauai_dpd_FF.lib --reference $< \
+	  --block-view $(subst CORNER,FF,$(kauai_dpd_BLOCK_LIB)) --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	  --flat-view $(ECO_TOP)/flat_view_FF.lib --report $(SELFTEST)/flat_view_check_eco_FF.txt > /dev/null
+	grep -Eq '^hold +host_sym .*FAIL: optimistic against flat' $(SELFTEST)/flat_view_check_eco_FF.txt
+	@echo "flat-view-check-selftest: the check failed on the ECO top's FF view as written"
+
+# TIMING OF THE ECO'S TOP
+# One openroad session a mode and corner, as for the 1.0.1 levels, with the patched SDC. Each
+# writes the resolved SDC of its mode and corner and the top's timing table.
+$(ECO_TOP)/stamps/handoff_timing: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.spef $(ECO_SRC)/design.json FORCE
+	$(call stamp,kauai_dpd_eco,$(filter-out FORCE,$^) $(foreach mode,$(HANDOFF_MODES),$(ECO_SRC)/constraints/kauai_dpd_$(mode).sdc) \
+	  flow/timing_excerpts.tcl $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(kauai_dpd_BLOCK_LIB))),BLOCK_LIB LANE_MASTER)
+
+# $(1) mode, $(2) corner
+define eco_timing_session
+$(ECO_HANDOFF)/timing/kauai_dpd_$(1)_$(2).tsv $(ECO_HANDOFF)/kauai_dpd_$(1)_$(2).sdc &: $(ECO_TOP)/stamps/handoff_timing
+	@mkdir -p $(ECO_HANDOFF)/timing
+	$$(call run,kauai_dpd_eco,8_timing_$(1)_$(2),env MODE=$(1) CORNER=$(2) HANDOFF=$(ECO_HANDOFF) SDC_DIR=$(ECO_HANDOFF) \
+	  TIMING_LEVEL=kauai_dpd TIMING_SDC=$(ECO_SRC)/constraints/kauai_dpd_$(1).sdc \
+	  SETUP_CORNERS='$(CHECK_SETUP_CORNERS)' $$(OPENROAD) flow/timing_excerpts.tcl)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call eco_timing_session,$(mode),$(corner)))))
+
+# The lane is release 1.0.1's, so its tables are the 1.0.1 lane's.
+$(ECO_HANDOFF)/timing/dpd_lane_%.tsv: $(HANDOFF_TIMING)/dpd_lane_%.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The flat rows are the ECO's own flat run, started here once the ECO's top is routed.
+eco_flat_sessions := $(addprefix $(abspath $(ECO_CHECKS))/flat/,$(notdir $(flat_sessions)))
+$(ECO_HANDOFF)/timing/timing.rst: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(ECO_HANDOFF)/timing/kauai_dpd_$(mode)_$(corner).tsv $(ECO_HANDOFF)/timing/dpd_lane_$(mode)_$(corner).tsv)) \
+    $(ECO_CHECKS)/ready flow/timing_excerpts.py FORCE
+	$(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_CHECKS)) THREADS=$(THREADS) $(eco_flat_sessions)
+	$(CHECK_PYTHON) flow/timing_excerpts.py --levels $(LEVELS) --modes $(HANDOFF_MODES) \
+	  --setup-corners $(CHECK_SETUP_CORNERS) --hold-corners $(CHECK_CORNERS) --sessions $(ECO_HANDOFF)/timing \
+	  --flat $(ECO_CHECKS)/flat --srams $(MACRO_NAMES) --report $@ \
+	  --title "Timing at three corners, release 1.1 top (ECO)" \
+	  --flat-run "the ECO's own flat timing run (make eco-checks, build/eco/checks/flat)"
 
 $(ECO_TOP)/stamps/abstract: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.spef FORCE
 	$(call stamp,kauai_dpd_eco,$^ $(kauai_dpd_eco_SDC) $(subst CORNER,SS,$(kauai_dpd_BLOCK_LIB)) \
@@ -193,15 +251,16 @@ $(ECO_TOP)/view_reference_$(1).txt: $(ECO_TOP)/kauai_dpd_$(1).lib $(view_check_i
 	  VIEW_REFERENCE=$$@.part $$(OPENROAD) flow/checks/view_check.tcl)
 	mv $$@.part $$@
 
-$(ECO_HANDOFF)/view_check_$(1).txt: $(ECO_TOP)/view_reference_$(1).txt
+$(ECO_HANDOFF)/view_check_$(1).txt: $(ECO_TOP)/view_reference_$(1).txt $(ECO_TOP)/handoff_view_$(1).lib
 	@mkdir -p $$(@D)
 	$(CHECK_PYTHON) flow/checks/view_check.py --view $(ECO_TOP)/kauai_dpd_$(1).lib --reference $$< \
 	  --block-view $(subst CORNER,$(1),$(kauai_dpd_BLOCK_LIB)) --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	  --flat-view $(ECO_TOP)/flat_view_$(1).lib --held-view $(ECO_TOP)/handoff_view_$(1).lib \
 	  --report $(ECO_TOP)/reports/view_check_$(1).txt > /dev/null || \
 	  { grep -v 'pass$$$$' $(ECO_TOP)/reports/view_check_$(1).txt; exit 1; }
 	cp $(ECO_TOP)/reports/view_check_$(1).txt $$@
 
-$(ECO_HANDOFF)/kauai_dpd_$(1).lib: $(ECO_TOP)/kauai_dpd_$(1).lib $(ECO_HANDOFF)/view_check_$(1).txt
+$(ECO_HANDOFF)/kauai_dpd_$(1).lib: $(ECO_TOP)/handoff_view_$(1).lib $(ECO_HANDOFF)/view_check_$(1).txt
 	cp $$< $$@
 
 $(ECO_HANDOFF)/kauai_dpd_$(1).spef: $(ECO_TOP)/6_final_$(1).spef
@@ -223,10 +282,6 @@ $(ECO_HANDOFF)/kauai_dpd.v: $(ECO_TOP)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(ECO_TOP)/6_final.v $@
 
-$(ECO_HANDOFF)/kauai_dpd_%.sdc: $(ECO_SRC)/design.json
-	@mkdir -p $(@D)
-	cp $(ECO_SRC)/constraints/kauai_dpd_$*.sdc $@
-
 $(ECO_HANDOFF)/cell_checks.txt: $(ECO_CHECKS)/ready $(ECO_TOP)/6_final.odb
 	@mkdir -p $(@D)
 	rm -f $(ECO_TOP)/reports/cell_checks.txt
@@ -235,20 +290,21 @@ $(ECO_HANDOFF)/cell_checks.txt: $(ECO_CHECKS)/ready $(ECO_TOP)/6_final.odb
 
 eco_handoff_files := $(addprefix $(ECO_HANDOFF)/,kauai_dpd.gds kauai_dpd.lef kauai_dpd.v cell_checks.txt \
   $(foreach corner,$(HANDOFF_CORNERS),kauai_dpd_$(corner).lib view_check_$(corner).txt kauai_dpd_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),kauai_dpd_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),kauai_dpd_$(mode)_$(corner).sdc)) timing/timing.rst)
 
-$(ECO_HANDOFF)/MANIFEST: $(eco_handoff_files) view-check-selftest
+$(ECO_HANDOFF)/MANIFEST: $(eco_handoff_files) view-check-selftest flat-view-check-selftest
 	@echo "# release 1.1 top (ECO) hand-off views, written by make handoff (flow/negate.mk)" > $@.part
 	@echo "# database $(ECO_TOP)/6_final.odb sha256 $$(sha256sum $(ECO_TOP)/6_final.odb | cut -c1-64)" >> $@.part
 	@echo "# checkout $$(git describe --always --dirty 2>/dev/null || echo unknown)" >> $@.part
 	@printf 'file\twhat\tmake target\tbuilt from\tsha256\n' >> $@.part
 	@$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd.gds,layout with the kit's cells merged (the kit's SRAMs have no layout and stay empty cells),$(ECO_TOP)/6_final.gds,$(ECO_TOP)/6_final.def)
 	@$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd.lef,abstract LEF,$(ECO_TOP)/kauai_dpd.lef,$(ECO_TOP)/6_final.odb)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes,$(ECO_TOP)/kauai_dpd_$(corner).lib,$(ECO_TOP)/6_final.odb with 6_final.spef and the patched kauai_dpd_func.sdc);)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/view_check_$(corner).txt,check of the $(corner) view: clock-tree arcs against the earliest and latest sink and setup and hold arcs of a few inputs against the writer's own session,$(ECO_HANDOFF)/view_check_$(corner).txt,$(ECO_TOP)/kauai_dpd_$(corner).lib and $(ECO_TOP)/view_reference_$(corner).txt);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(corner).lib,Liberty timing view at $(corner) written in a session of its own without driving cells and with scan_en free so that one view serves both modes and held figure by figure to the same writer's view with the lanes flat,$(ECO_TOP)/handoff_view_$(corner).lib,$(ECO_TOP)/6_final.odb with 6_final.spef and the patched kauai_dpd_func.sdc and $(ECO_TOP)/flat_view_$(corner).lib);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/view_check_$(corner).txt,check of the $(corner) view: clock-tree arcs against the earliest and latest sink and setup and hold arcs of a few inputs against the writer's own session and every figure of the view that ships against the flat view,$(ECO_HANDOFF)/view_check_$(corner).txt,$(ECO_TOP)/kauai_dpd_$(corner).lib and $(ECO_TOP)/view_reference_$(corner).txt and $(ECO_TOP)/flat_view_$(corner).lib);)
 	@$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd.v,final netlist with scan chains and without supply pins,$(ECO_TOP)/6_final.v,$(ECO_TOP)/6_final.odb)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(corner).spef,parasitics for $(corner). The kit has one extraction rule set so all three corners are one extraction (6_final.spef),$(ECO_TOP)/6_final_$(corner).spef,$(ECO_TOP)/6_final.odb);)
-	@$(foreach mode,$(HANDOFF_MODES),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(mode).sdc,$(mode)-mode constraints of release 1.1 as eco/negate.patch leaves them (port delays count from the mean clock arrival when read),$(ECO_SRC)/constraints/kauai_dpd_$(mode).sdc,eco/negate.patch);)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_row,$(ECO_HANDOFF)/kauai_dpd_$(mode)_$(corner).sdc,self-contained SDC of the $(mode) mode at $(corner): write_sdc of the patched kauai_dpd_$(mode).sdc with its port delays resolved on the clock arrivals of this corner,$(ECO_HANDOFF)/kauai_dpd_$(mode)_$(corner).sdc,$(ECO_TOP)/6_final.odb with 6_final_$(corner).spef and eco/negate.patch);))
+	@$(call manifest_row,$(ECO_HANDOFF)/timing/timing.rst,setup at SS and hold at SS TT and FF in both modes for the lane and the ECO's top and flat,$(ECO_HANDOFF)/timing/timing.rst,$(ECO_TOP)/6_final.odb and $(BUILD)/dpd_lane/6_final.odb)
 	@$(call manifest_row,$(ECO_HANDOFF)/cell_checks.txt,hold-buffer share against the 8% limit with the SLVT share and utilization,kauai_dpd-cell-checks on the ECO's top,$(ECO_TOP)/6_final.odb)
 	mv $@.part $@
 

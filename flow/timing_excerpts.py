@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--flat-listed", type=int, default=10, help="endpoints that the flat run lists a group")
     parser.add_argument("--srams", nargs="+", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--title", default="Timing at three corners")
+    parser.add_argument("--flat-run", default="the project's flat timing run (make flat-timing)")
     args = parser.parse_args()
 
     corners = list(dict.fromkeys(args.setup_corners + args.hold_corners))
@@ -180,12 +182,12 @@ def main():
             sections += [f"{mode.capitalize()} mode", ""]
             sections += table(header, rows) if rows else ["No path was reported.", ""]
 
-    lines = ["Timing at three corners", "=======================", ""]
+    lines = [args.title, "=" * len(args.title), ""]
     lines += ["Each level was timed in its own sessions, one a mode and corner, on its final database with the",
               "signed-off SDC of the mode and that corner's SPEF. The kit has one extraction rule set, so every",
               "corner reads the same extraction. Setup is reported at " + ", ".join(args.setup_corners) +
               " and hold at " + ", ".join(args.hold_corners) + ".",
-              "The flat rows are those of the project's flat timing run (make flat-timing), which reads both",
+              f"The flat rows are those of {args.flat_run}, which reads both",
               "levels' netlists and SPEF together. All figures are in ps.", "",
               "The SRAMs have one typical Liberty view for every corner, so a path that starts or ends at an",
               "SRAM pin is an estimate. At the top a path that starts or ends at a lane pin rests on the lane's",

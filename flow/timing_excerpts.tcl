@@ -24,8 +24,10 @@ sta::set_path_divider /
 
 # CONSTRAINTS
 # Read with the tree built, so that port delays count from the registers' mean clock arrival.
-set level $::env(LEVEL)
-set sdc constraints/${level}_$::env(MODE).sdc
+# The ECO's top is timed under the 1.0.1 top's name with the patched constraints
+# (TIMING_LEVEL, TIMING_SDC and SDC_DIR, flow/negate.mk).
+set level [expr {[info exists ::env(TIMING_LEVEL)] ? $::env(TIMING_LEVEL) : $::env(LEVEL)}]
+set sdc [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "constraints/${level}_$::env(MODE).sdc"}]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -38,7 +40,8 @@ sta::set_gated_clk_checks_enabled 1
 # arrival, which is not the same register at every corner, so each corner has its own file.
 set handoff $::env(HANDOFF)
 set mode $::env(MODE)
-set written $handoff/$level/${level}_${mode}_$corner.sdc
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "$handoff/$level"}]
+set written $sdc_dir/${level}_${mode}_$corner.sdc
 write_sdc -no_timestamp -digits 4 $written.part
 set file [open $written.part]
 set text [read $file]

@@ -26,22 +26,30 @@ def read_view(path):
                 pin_depth = depth
                 pins[pin] = {"clock": False, "timing": []}
             elif text.startswith("timing()") and pin is not None:
-                timing = {"tables": {}}
+                timing = {"tables": {}, "arrays": {}, "lines": {}}
                 timing_depth = depth
                 pins[pin]["timing"].append(timing)
             elif timing is not None:
                 match = re.match(r"(related_pin|timing_type|timing_sense)\s*:\s*\"?([^\";]+)\"?\s*;", text)
                 if match:
                     timing[match.group(1)] = match.group(2)
-                match = re.match(r"(\w+)\(scalar\)\s*\{", text)
+                match = re.match(r"(\w+)\((\w+)\)\s*\{", text)
                 if match:
-                    table = match.group(1)
+                    table, template, index = match.group(1), match.group(2), None
+                match = re.match(r'index_1\("([^"]+)"\)', text)
+                if match and table is not None:
+                    index = tuple(float(value) for value in match.group(1).split(","))
                 match = re.match(r'values\("([^"]+)"\)', text)
                 if match and table is not None:
-                    values = match.group(1).split(",")
-                    if len(values) != 1:
-                        sys.exit(f"{path}:{number}: a scalar table with {len(values)} values")
-                    timing["tables"][table] = float(values[0])
+                    values = [float(value) for value in match.group(1).split(",")]
+                    if template == "scalar":
+                        if len(values) != 1:
+                            sys.exit(f"{path}:{number}: a scalar table with {len(values)} values")
+                        timing["tables"][table] = values[0]
+                    elif index is None or len(index) != len(values):
+                        sys.exit(f"{path}:{number}: a table of {len(values)} values without an index of as many")
+                    timing["arrays"][table] = (index, values)
+                    timing["lines"][table] = number
                     table = None
             if pin is not None and re.match(r"clock\s*:\s*true\s*;", text):
                 pins[pin]["clock"] = True
@@ -136,6 +144,118 @@ def insertion_ranges(sinks, block_views):
     return ranges
 
 
+# FLAT COMPARISON
+# Each figure of a timing group has a pessimistic side: a setup or hold requirement, a max
+# clock-tree arc, and the delay and transition of a clock-to-output or pin-to-pin arc when
+# larger, a min clock-tree arc when smaller. The optimism of a view's figure is how far it lies
+# on the other side of the flat session's figure.
+SENSES = {"setup_rising": 1, "setup_falling": 1, "hold_rising": 1, "hold_falling": 1,
+          "max_clock_tree_path": 1, "min_clock_tree_path": -1,
+          "rising_edge": 1, "falling_edge": 1, "combinational": 1}
+KINDS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold",
+         "max_clock_tree_path": "clock-tree max", "min_clock_tree_path": "clock-tree min",
+         "rising_edge": "clock to output", "falling_edge": "clock to output", "combinational": "pin to pin"}
+
+
+def timing_groups(pins, path):
+    groups = {}
+    for pin, data in pins.items():
+        for timing in data["timing"]:
+            kind = timing.get("timing_type", "combinational")
+            if kind not in SENSES:
+                sys.exit(f"{path}: {pin}: timing type {kind}, which this check does not read")
+            key = (pin, timing.get("related_pin", "-"), kind, timing.get("timing_sense", "-"))
+            if key in groups:
+                sys.exit(f"{path}: {pin}: two timing groups {key[1:]}")
+            groups[key] = timing
+    return groups
+
+
+def figure_kind(key, table):
+    return KINDS[key[2]] + (" transition" if table.endswith("transition") else "")
+
+
+def port_group(pin):
+    return re.sub(r"\d+$", "", re.sub(r"\[\d+\]$", "", pin))
+
+
+def optimism(view_groups, flat_groups):
+    """Each figure that both files hold, as (key, table, position, view, flat, optimism), and what
+    only one of them holds or cannot be compared."""
+    rows, unmatched = [], []
+    for key in sorted(set(view_groups) | set(flat_groups)):
+        if key not in view_groups or key not in flat_groups:
+            unmatched.append((key, "-", "only in the " + ("view" if key in view_groups else "flat session")))
+            continue
+        view, flat = view_groups[key]["arrays"], flat_groups[key]["arrays"]
+        for table in sorted(set(view) | set(flat)):
+            if table not in view or table not in flat:
+                unmatched.append((key, table, "only in the " + ("view" if table in view else "flat session")))
+            elif view[table][0] != flat[table][0]:
+                unmatched.append((key, table, "indexes differ"))
+            else:
+                for position, (value, reference) in enumerate(zip(view[table][1], flat[table][1])):
+                    rows.append((key, table, position, value, reference, SENSES[key[2]] * (reference - value)))
+    return rows, unmatched
+
+
+def flat_comparison(writer, held, flat, tolerance, paths):
+    """Report lines and failures of the view that ships (held) against the flat session, with the
+    writer's view beside it, and of the held view against the writer's."""
+    writer_rows, _ = optimism(writer, flat)
+    held_rows, unmatched = optimism(held, flat)
+    own_rows, own_unmatched = optimism(held, writer)
+    lines = [f"flat session {paths[0]}", f"view as written {paths[1]}", f"view checked {paths[2]}", ""]
+    failures = 0
+
+    # Largest optimism against flat by figure and port group, before and after holding.
+    largest = {}
+    for column, rows in ((0, writer_rows), (1, held_rows)):
+        for key, table, _, _, _, value in rows:
+            entry = largest.setdefault((figure_kind(key, table), port_group(key[0])), [None, None, 0])
+            entry[column] = value if entry[column] is None else max(entry[column], value)
+            entry[2] += column
+    lines.append(f"{'figure':<26} {'ports':<14} {'compared':>8} {'as written':>11} {'checked':>9}  result")
+    for (kind, group), (before, after, count) in sorted(largest.items()):
+        result = "pass" if after <= tolerance else "FAIL: optimistic against flat"
+        failures += result != "pass"
+        lines.append(f"{kind:<26} {group:<14} {count:>8} {before:>11.2f} {after:>9.2f}  {result}")
+    lines.append("(largest optimism against flat in ps: how far a figure lies on its optimistic side)")
+    lines.append("")
+
+    for key, table, position, value, reference, amount in held_rows:
+        if amount > tolerance:
+            lines.append(f"optimistic {key[0]} {key[1]} {key[2]} {key[3]} {table}[{position}] view {value:.3f} "
+                         f"flat {reference:.3f} by {amount:.3f}  FAIL")
+    for key, table, what in unmatched:
+        # A group that only the view has is a check or arc that flat timing does not see.
+        if what != "only in the view":
+            lines.append(f"unmatched {key[0]} {key[1]} {key[2]} {key[3]} {table}: {what}  FAIL")
+            failures += 1
+        else:
+            lines.append(f"unmatched {key[0]} {key[1]} {key[2]} {key[3]} {table}: {what}  pass")
+    for key, table, what in own_unmatched:
+        lines.append(f"held view and written view: {key[0]} {key[1]} {key[2]} {table}: {what}  FAIL")
+        failures += 1
+    # Against the written view as reference, a held figure may only move to its pessimistic side.
+    looser = [row for row in own_rows if row[5] > 0.001]
+    for key, table, position, value, reference, amount in looser:
+        lines.append(f"held view more optimistic than written: {key[0]} {key[1]} {key[2]} {table}[{position}] "
+                     f"{value:.3f} against {reference:.3f}  FAIL")
+    failures += len(looser)
+    if not held_rows:
+        lines.append("no figure was compared with flat  FAIL")
+        failures += 1
+    worst_before = max((row[5] for row in writer_rows), default=0.0)
+    worst_after = max((row[5] for row in held_rows), default=0.0)
+    lines.append(f"largest_optimism_against_flat_ps as_written {worst_before:.4f} checked {worst_after:.4f} "
+                 f"over {len(held_rows)} figures")
+    lines.append(f"largest_pessimism_against_flat_ps as_written {max(-row[5] for row in writer_rows):.4f} "
+                 f"checked {max(-row[5] for row in held_rows):.4f}")
+    lines.append("")
+    return lines, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", required=True)
@@ -143,7 +263,11 @@ def main():
     parser.add_argument("--block-view", help="Liberty view of the hardened block at the same corner")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--flat-view", help="the top written by the same writer with the lanes flat")
+    parser.add_argument("--held-view", help="the view that ships, held to the flat view (default: --view)")
     args = parser.parse_args()
+    if args.held_view and not args.flat_view:
+        parser.error("--held-view needs --flat-view")
 
     view = read_view(args.view)
     block = read_view(args.block_view) if args.block_view else {}
@@ -220,6 +344,14 @@ def main():
         lines.append(f"not compared: {port} to {end}, a path delay bound")
 
     lines.append("")
+    if args.flat_view:
+        held_path = args.held_view or args.view
+        flat_lines, flat_failures = flat_comparison(
+            timing_groups(view, args.view), timing_groups(read_view(held_path), held_path),
+            timing_groups(read_view(args.flat_view), args.flat_view), tolerance,
+            (args.flat_view, args.view, held_path))
+        lines += flat_lines
+        failures += flat_failures
     if differences:
         lines.append(f"largest_difference_ps {max(differences):.4f} over {len(differences)} comparisons")
     lines.append(f"result {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")
