@@ -357,3 +357,72 @@ flat check on the fourth ECO trial.
      - the own flat check on the ECO's top: shift hold +6.5 ps at SS and +4.7 ps at FF
        on the fifth trial (25 buffers, runs/15_negate_eco.rst) and in run 16's clean make
        signoff of release 1.1 (runs/16_release_1_1.rst); met
+
+Review of the plan after release 1.1
+====================================
+
+One reading of the plan's section on the releases after 1.1 (doc/plan.rst) against the
+specification and the locked limits of the 1125 MHz grade. F1 and F5 concern the hand-off of
+release 1.1.1, F2 to F4 the grade of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's views are to be compared with flat timing, but the flat check's
+       sessions drive the clock ports with the SDC's BUFx4 and the view writer does not.
+       At SS the top's earliest core_clk sink reads 238.1 ps with the driver and 203.3 ps
+       without, so any tolerance tight enough for the host hold gap would rewrite a
+       correct min clock-tree arc by 34.8 ps.
+     - serious
+     - the flat reference is the same writer's view with the lanes flat and the writer's
+       own settings (flow/checks/flat_view.tcl), and a figure is held only where the view
+       lies on its optimistic side
+     - ``make handoff``'s view check of every figure of both tops' views at SS, TT and FF
+       against the flat view, and its self-test, which fails on the release 1.1 top's FF
+       view as written (``host_sym`` hold 12.1 ps short); no shipped figure optimistic,
+       min clock-tree arcs unchanged (run 17, runs/17_release_1_1_1.rst); met
+   * - F2
+     - The grade's lane views were to take the worst slew at any lane clock pin for every
+       arc, which is pessimistic for ``sym_in`` hold but optimistic for ``sym_in`` setup
+       and for hold on paths launched in the lane, at the lanes whose pins see a sharper
+       edge.
+     - minor
+     - the lane's clock ports take a slew window: late paths the largest slew, early paths
+       the smallest
+     - the grade's flat timing against the top's run, path by path at the lane pins, at
+       SS, TT and FF in both modes; open (release 1.2)
+   * - F3
+     - The lane is routed and its views written before the top's tree exists, so with a
+       derived slew target nothing would check the slew that the top delivers.
+     - minor
+     - the lane takes the window that the plan derives for each corner, and the top's
+       clock check reads the slew at each lane clock pin at each corner and mode
+     - the grade's clock check with its self-test on a database whose lane clock pin is
+       left unbuffered; open (release 1.2)
+   * - F4
+     - The plan's period table gave the flat worst core_clk path as +71.7 ps, run 14's
+       figure for 1.0.1. Release 1.1's flat run times the polarity path at +32.7 ps,
+       which the grade's period takes to -19.6 ps.
+     - minor
+     - the row is taken from run 16's flat run, and the polarity path is among those to
+       redesign
+     - the grade's flat timing, with the polarity path's slack in its record; open
+       (release 1.2)
+   * - F5
+     - 1.1.1 ships the lane's views unchanged, and a chip flow that times the top's
+       netlist with them repeats the session that read +5.2 ps where flat read -2.4 ps
+       on ``host_sym`` hold at FF.
+     - minor
+     - the integration notes say that the lane's views serve the top's sign-off, give
+       their difference from flat on the host pins, and name the top's views as the ones
+       to time the block with
+     - the integration notes of release 1.1.1 (The lane's views): ``host_sym`` hold
+       19.9, 15.4 and 12.1 ps short at SS, TT and FF through the lane's views (run 17);
+       met for 1.1.1, and for the grade with the slew window (F2)

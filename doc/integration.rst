@@ -578,6 +578,45 @@ views. They are written from the routed lane (``6_final.odb`` with its SPEF) by
 The top's views are written the same way, and the hand-off SDCs of both levels are
 resolved at each corner, so the chip needs none of the sign-off command's Tcl.
 
+The lane's views serve the top's own sign-off, which reads the lanes through them. Their
+checks on the lane's input pins are scalar, taken at the clock-pin slew of the lane's own
+session, where the lane's clock ports have no driver and so a sharp edge. At the top the
+core_clk wire reaches a lane's clock pin with up to 85 ps of slew at FF, which slows the
+lane's root buffer, so every sink inside the lane clocks later than the view assumes. Timed
+through the lane's views, the top's host pins therefore need less hold than the same top
+timed with the lanes' netlists flat. The table gives that difference for the release 1.1
+top, as the largest amount by which a figure of the top's view written through the lane's
+views lies on the optimistic side of the same writer's view with the lanes flat (see
+Release 1.1.1); the 1.0.1 top's differ by at most 0.1 ps from these.
+
+.. list-table:: Host pins timed through the lane's views against flat, release 1.1 top, ps
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Figure of the top's view
+     - SS
+     - TT
+     - FF
+   * - ``host_sym`` hold requirement
+     - 19.9 short
+     - 15.4 short
+     - 12.1 short
+   * - ``host_valid`` hold requirement
+     - 16.1 short
+     - 12.7 short
+     - 10.6 short
+   * - ``host_sym`` setup requirement
+     - 2.2 short
+     - 1.0 short
+     - 0.5 short
+   * - ``host_valid`` setup requirement
+     - 4.2 short
+     - 2.3 short
+     - 1.3 short
+
+The chip should therefore time the block with the top's views, which ``make handoff`` holds
+to flat timing (see Hand-off views), and not with the top's netlist and the lane's views.
+
 The lane's own budgets follow from the top's. Its host inputs get the top's 425 ps plus
 100 ps for the north strip's port buffer and wire, its DAC outputs the top's 375 ps plus
 100 ps for the south strip, and the ports that meet top logic half of the period.
@@ -969,7 +1008,8 @@ together.
      - abstract, written in the SS session
    * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
      - Liberty timing views, one session a corner, without port drivers and with
-       ``scan_en`` free
+       ``scan_en`` free; the top's held figure by figure to flat timing (see Release
+       1.1.1)
    * - ``LEVEL.v``
      - final netlist with the scan chains, without supply pins
    * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
@@ -982,7 +1022,9 @@ together.
    * - ``view_check_SS.txt``, ``_TT``, ``_FF``
      - each Liberty view read back: its clock-tree arcs against its clocks' earliest
        and latest sinks, and a few inputs' setup and hold arcs, against a session with
-       the writer's own settings, within 0.5 ps
+       the writer's own settings, within 0.5 ps; for the top also every figure of the
+       view against the same writer's view with the lanes flat, none optimistic by
+       more than 0.5 ps
 
 ``build/handoff/timing/timing.rst`` holds setup at SS and hold at SS, TT and FF in both
 modes for each level and for the flat run, and ``build/handoff/hold_buffers.txt`` the
@@ -1005,9 +1047,9 @@ ECO's sign-off keeps the 1.0.1 top's pins, pin order, outline and every cell's p
 are those of 1.0.1, and the lane is unchanged. ``make handoff`` writes the release 1.1
 top's views into ``build/handoff/kauai_dpd_eco/`` under the 1.0.1 file names (the cell
 is still ``kauai_dpd``): GDS, LEF, Liberty at SS, TT and FF with the same view check,
-netlist, SPEF, cell checks and the two modes' SDCs as the patch leaves them. The
-per-corner resolved SDCs and timing excerpts are written for the 1.0.1 levels only, so
-for release 1.1 the SDC is read on the layout as the constraints in this repository are.
+netlist, SPEF and cell checks. From release 1.1.1 it also writes the resolved SDCs and
+the timing at three corners of release 1.1's top, and holds its views to flat timing
+(see Release 1.1.1).
 
 The ECO adds 254 cells to the top: 224 of its netlist (six flops, their next-state
 logic and the scale stage's correction), 5 from its timing rounds, and 25 BUFx2 hold
@@ -1019,3 +1061,89 @@ top's functional setup at SS falls from +83.9 to +32.7 ps, on the update registe
 LMS engine from the core copy of ``negate``, inside the block. Clock insertion and skew
 are within 1 ps of 1.0.1's (core_clk 238.5 to 293.7 ps at SS, 64.4 ps of skew across the
 levels). Figures are from run 16's build (runs/16_release_1_1.rst).
+
+Release 1.1.1
+=============
+
+Release 1.1.1 completes the hand-off of release 1.1's top and changes no layout, RTL or
+constraint; the figures are from run 17 (runs/17_release_1_1_1.rst), ``make handoff`` on
+run 16's build.
+
+Resolved SDCs and timing. ``build/handoff/kauai_dpd_eco/`` now holds what the 1.0.1 top's
+folder holds: ``kauai_dpd_func_SS.sdc`` to ``kauai_dpd_shift_FF.sdc``, the SDC of each mode
+written on the ECO's final layout at each corner from the patched constraints, standing
+alone, and ``timing/timing.rst`` with setup at SS and hold at SS, TT and FF in both modes
+for the lane, the ECO's top and the ECO's own flat run (``timing/*.tsv`` are its session
+tables). The patched source SDCs, which need the sign-off helper, are no longer shipped.
+
+Where the top's views come from. Both tops' views are written by ``write_timing_model``
+(flow/abstract.tcl) in an openroad session of the routed top that reads the lanes through
+the lane's Liberty views, one corner a session, without drivers and with derates off. For
+each corner ``flow/checks/flat_view.tcl`` then writes the same view with the lanes flat: an
+sta session that reads the top's and the lanes' routed netlists and SPEF as the flat timing
+check does, with the view writer's settings (no driver on any port, clock ports included,
+``scan_en`` free, no source latency, derates off). The flat check's own sessions are not the
+reference, because their SDC driver on the clock ports puts the earliest core_clk sink at
+SS 34.8 ps later. The view that ships, ``flow/hold_view.py``, takes for each figure the
+pessimistic one of the two: the larger setup or hold requirement, max clock-tree arc and
+clock-to-output delay and transition, the smaller min clock-tree arc. ``make handoff``'s
+view check compares every figure of the shipped view with the flat view and fails where one
+is optimistic by more than 0.5 ps; it also fails where the shipped view is more optimistic
+than the view as written, and its self-test must fail on the release 1.1 top's FF view as
+written (``host_sym`` hold 12.1 ps short).
+
+.. list-table:: Largest optimism of a top's view against flat, run 17, ps
+   :header-rows: 1
+   :widths: 22 10 26 20 22
+
+   * - Top
+     - Corner
+     - As written (figure)
+     - Shipped
+     - Shipped, largest pessimism
+   * - 1.1 (ECO)
+     - SS
+     - 36.4 (``scan_out`` clock to output)
+     - 0.0
+     - 30.7
+   * - 1.1 (ECO)
+     - TT
+     - 28.0 (``scan_en`` setup)
+     - 0.0
+     - 26.7
+   * - 1.1 (ECO)
+     - FF
+     - 23.3 (``scan_en`` setup)
+     - 0.0
+     - 21.7
+   * - 1.0.1
+     - SS
+     - 36.4 (``scan_out`` clock to output)
+     - 0.0
+     - 30.7
+   * - 1.0.1
+     - TT
+     - 28.0 (``scan_en`` setup)
+     - 0.0
+     - 26.7
+   * - 1.0.1
+     - FF
+     - 23.3 (``scan_en`` setup)
+     - 0.0
+     - 21.7
+
+Besides the host pins (see The lane's views), the views as written were short on
+``scan_en`` and ``scan_in`` checks (to 32.5 ps of setup at SS), on the lane clocks' max
+clock-tree arcs (2.0 ps at SS) and core_clk's (4.8 ps at SS), and on every clock-to-output
+arc: 16.7 ps on ``dac_code`` and 36.4 on ``scan_out`` at SS, which leave through the lanes,
+but also about 15 ps on ``apb_prdata`` and ``apb_pready``, which do not. Both programs time
+the ``apb_pready`` path alike (623.2 ps at SS into 5 fF), so that difference is in how each
+writer builds the output arc's load table, not in the lanes; the shipped view takes the
+larger. "Largest pessimism" is how far a shipped figure lies on the safe side of flat, where
+the view as written was already more pessimistic: at every corner the ``scan_en`` hold
+requirement against lane_clk2's falling data (11.7 ps written at SS, -19.0 ps flat), which
+the shipped view keeps, since it moves a figure only to its safe side. Its cause was not
+traced. The views carry one clock-to-output arc per output, the latest, so a
+receiver's hold check on ``dac_code`` or ``apb_prdata`` should take the earliest arrival from
+the timing excerpts instead.
+

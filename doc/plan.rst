@@ -801,3 +801,32 @@ Release 1.1 was signed off by run 16, one ``make signoff`` from a clean checkout
 2e1bba3: SIGNOFF PASS for the lane, the 1.0.1 top and the ECO's top, and every own check
 passed on the ECO's top (runs/16_release_1_1.rst). ``make handoff`` writes the ECO top's
 views into ``build/handoff/kauai_dpd_eco``.
+
+After release 1.1
+=================
+
+Release 1.1.1: the top's hand-off
+---------------------------------
+
+Release 1.1.1 completes the hand-off of release 1.1's top and changes no layout. The ECO's
+top is the top that ships, so ``make handoff`` writes for it what it writes for the 1.0.1
+top: the SDC of each mode resolved on the final layout at SS, TT and FF, and timing at three
+corners with the lane's and the ECO's flat run (flow/timing_excerpts.tcl with the patched
+constraints, flow/negate.mk).
+
+The top's Liberty views are written from a session that reads the lanes through their views,
+whose checks on the lane's input pins are scalar and taken at the sharp clock edge of the
+lane's own session. At the top the lane's core_clk pin sees up to 85 ps of slew at FF, so a
+top's view can be optimistic on the host pins, and the view check compared the view only
+with a session of the same kind. Each corner of each top therefore also gets the same
+writer's view with the lanes flat (flow/checks/flat_view.tcl): the lanes' routed netlists
+and SPEF read as the flat check reads them, with the view writer's own settings, no driving
+cell on any port, derates off and one corner a session. The flat check's own sessions are
+not the reference, since their SDC driver on the clock ports puts the earliest core_clk sink
+at SS 34.8 ps later (design review F1). The shipped view takes each figure from the two in
+its pessimistic sense (flow/hold_view.py), and the view check compares every port check and
+clock-tree, clock-to-output and pin-to-pin arc of it with the flat view, within the check's
+0.5 ps, with a self-test on the release 1.1 top's FF view as written. The lane's views stay
+as they are, since the top's sign-off reads them; the integration notes give their
+difference from flat on the host pins and name the top's views as the ones to time the
+block with (design review F5).
