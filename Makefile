@@ -178,3 +178,10 @@ include flow/signoff.mk
 include flow/ci.mk
 include flow/handoff.mk
 include flow/negate.mk
+include flow/g1125.mk
+
+# A grade's own settings, read last by the copy of the sources that builds it (flow/g1125.mk)
+GRADE :=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif

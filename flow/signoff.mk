@@ -1,6 +1,7 @@
 # SIGN-OFF
 # Both levels to GDS, the lane's sign-off run before the top's, then the project's own checks,
-# then the ECO's top of release 1.1 with its sign-off run and the own checks on it (flow/negate.mk).
+# then the ECO's top of release 1.1 with its sign-off run and the own checks on it (flow/negate.mk),
+# then the 1125 MHz grade with its sign-off runs and own checks (flow/g1125.mk).
 # Every step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-dpd_lane signoff-kauai_dpd power-sources
 
@@ -22,4 +23,4 @@ power-sources: $(BUILD)/kauai_dpd/2_floorplan.odb
 	  { echo "bump positions changed: copy $(BUILD)/kauai_dpd/power_sources.toml to signoff/kauai_dpd.power.toml"; exit 1; }
 
 signoff:
-	$(MAKE) -k signoff-dpd_lane signoff-kauai_dpd $(OWN_CHECKS) $(ECO_SIGNOFF)
+	$(MAKE) -k signoff-dpd_lane signoff-kauai_dpd $(OWN_CHECKS) $(ECO_SIGNOFF) $(G1125_SIGNOFF)

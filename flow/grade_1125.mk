@@ -1,0 +1,10 @@
+# SYNTHESIS
+dpd_lane_CLOCK_PERIOD_PS  := 889
+kauai_dpd_CLOCK_PERIOD_PS := 889
+
+# CLOCK TREE
+# The top drives each lane's core_clk pin from a clock buffer at the pin, so that the lane sees
+# a sharp edge inside its slew window (constraints/clock_pin_slew_1125.tcl).
+kauai_dpd_CTS_HOOKS       := flow/top_cts_hooks.tcl flow/lane_clock_buffers.tcl
+kauai_dpd_CTS_LANE_BUFFER := BUFx12_ASAP7_75t_L
+kauai_dpd_CTS_LANE_PINS   := core_clk
