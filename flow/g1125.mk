@@ -6,7 +6,8 @@
 # and the two can run side by side.
 G1125     := $(BUILD)/g1125
 G1125_SRC := $(G1125)/src
-g1125_make = $(MAKE) -C $(G1125_SRC) --no-print-directory BUILD=$(abspath $(G1125)) GRADE=1125 THREADS=$(THREADS)
+g1125_make = $(MAKE) -C $(G1125_SRC) --no-print-directory BUILD=$(abspath $(G1125)) GRADE=1125 THREADS=$(THREADS) \
+  G1125_OUTLINE=$(abspath $(BUILD)/kauai_dpd/outline.json)
 g1125_period     := 0.888889
 g1125_obs_period := 1.777778
 
@@ -42,7 +43,7 @@ $(G1125)/designs/dpd_lane.json: $(G1125_SRC)/design.json flow/eco_design.py
 	  --period core_clk=$(g1125_period) --period lane_clk=$(g1125_period)
 
 .PHONY: g1125-src g1125-gds g1125-lane g1125-views signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks
-g1125-src: $(G1125)/design.json $(G1125)/designs/dpd_lane.json
+g1125-src: $(G1125)/design.json $(G1125)/designs/dpd_lane.json $(BUILD)/kauai_dpd/outline.json
 
 # LAYOUT
 g1125-lane: g1125-src
