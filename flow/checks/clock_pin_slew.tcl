@@ -7,7 +7,7 @@ if {![llength $lanes]} {
 }
 
 # SLEWS
-# A full timing update first, so that every slew is found with the constraints as read.
+# Timing update with the clocks propagated
 worst_slack -max
 
 set output [open $::env(CHECK_REPORT) w]
