@@ -124,7 +124,7 @@ def main():
             report.write(f"{name:22} {corner:6} {mode:5} {smallest:8.1f} {largest:8.1f} {limits:>10}  {result}\n")
         report.write("\n" + "".join(f"miss: {miss}\n" for miss in outside + misses))
         verdict = "FAIL" if outside or misses else "PASS"
-        report.write(f"clock pin slew {verdict} ({len(outside)} outside the window, {len(misses)} other misses)\n")
+        report.write(f"clock pin slew {verdict} ({len(outside)} outside the window and {len(misses)} other misses)\n")
 
     print(open(args.report).read(), end="")
     sys.exit(1 if outside or misses else 0)
