@@ -179,6 +179,7 @@ include flow/ci.mk
 include flow/handoff.mk
 include flow/negate.mk
 include flow/g1125.mk
+include flow/clock_pin_slew.mk
 
 # A grade's own settings, read last by the copy of the sources that builds it (flow/g1125.mk)
 GRADE :=

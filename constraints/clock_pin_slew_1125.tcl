@@ -5,7 +5,7 @@
 # wire; lane_clk: the chip's BUFx4_ASAP7_75t_R at the top's port (the SDC's driver), 11 to
 # 14 fF of wire and pin. Each window is the kit's tables over those ranges with about 2 ps
 # more below and 4 to 5 ps more above for the wire at the pin. The lane's SDCs apply it to
-# its clock ports, and the top's clock check (flow/checks/clock_check.py) reads the same
+# its clock ports, and the top's clock pin slew check (flow/checks/clock_pin_slew.py) reads the same
 # lines and fails where a lane clock pin's slew leaves it.
 # Each row: pin, corner, smallest, largest.
 set ::clock_pin_slew_1125 {

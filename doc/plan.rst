@@ -830,3 +830,130 @@ clock-tree, clock-to-output and pin-to-pin arc of it with the flat view, within 
 as they are, since the top's sign-off reads them; the integration notes give their
 difference from flat on the host pins and name the top's views as the ones to time the
 block with (design review F5).
+
+Release 1.2: the 1125 MHz grade
+-------------------------------
+
+The grade runs core_clk and lane_clk0 to lane_clk3 at 1125 MHz (888.889 ps) and obs_clk at
+562.5 MHz (1777.778 ps). apb_clk and the tester's shift clock stay at 100 MHz. It is a full
+implementation of release 1.1's function: both levels are synthesized afresh from the 1.0.1 RTL
+with eco/negate.patch, so the polarity logic is synthesized with the engine, and built by the
+released flow in a folder of their own (build/g1125, flow/g1125.mk). The outline, pins, pin
+order, SRAM tower, SEGMENTS = 2, uncertainties, insertion caps, skews, hold-buffer and SLVT
+limits and the IR split are those of release 1.1.
+
+Port budgets. The host SerDes, the DAC slices and the monitor ADC run at the grade's rate, so each
+port budget keeps its share of the period. What is left inside the block is the period less the
+budget and the setup uncertainty (30 ps, 55 ps on obs_clk).
+
+.. list-table:: Port budgets of the grade, ps
+   :header-rows: 1
+   :widths: 22 14 14 14 14 22
+
+   * - Ports
+     - Share
+     - 1062.5 MHz
+     - 1125 MHz
+     - Left inside
+     - Lane's budget at its pin
+   * - ``host_sym``, ``host_valid``
+     - 45.2%
+     - 425
+     - 401
+     - 457.9
+     - 501 (strip 100 ps)
+   * - ``dac_code``
+     - 39.8%
+     - 375
+     - 354
+     - 504.9
+     - 454 (strip 100 ps)
+   * - ``mon_data``, ``mon_valid``
+     - 49.9%
+     - 940
+     - 888
+     - 834.8
+     - none
+   * - ports between the levels
+     - 50%
+     - 470.588
+     - 444.444
+     - 414.4
+     - 444.444
+
+Partition budgets. Every core_clk and lane_clk path loses 52.3 ps, and a path between the levels
+with half of the period on each side loses 26.1 ps of its half. The lane's tightest path in run 13
+was ``core_rst_n`` into the FIFO memory, a project budget: 18.5 ps to spare with half of the period
+outside. Its top half, from the top's reset synchronizer over the north strip to the lane pin,
+used about 402 ps at SS, as the end-to-end path's 87.4 ps of slack at the top and the lane's
+18.5 ps give it. At the grade's period with half on each side the lane would
+miss by 7.6 ps while the top half kept 42 ps, so the lane's ``core_rst_n`` budget gives the top
+420 ps and the lane 18.5 - 52.3 + (470.588 - 420) = 16.8 ps on the unchanged path. The other
+ports between the levels keep half of the period on each side.
+
+Where the period goes. From run 13 and run 16 at SS, as the paths stood:
+
+.. list-table:: Slack at SS before the grade, ps
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Path
+     - 941.176 ps
+     - 888.889 ps, unchanged
+   * - lane, lane_clk (table read, adder tree)
+     - +229.7
+     - +177.4
+   * - lane, core_clk (``core_rst_n`` into the FIFO memory)
+     - +18.5
+     - +16.8 with the budget above
+   * - top, ``dac_code`` outputs through the lane view
+     - +83.9
+     - +52.6
+   * - top, synchronized core reset into the lanes
+     - +87.4
+     - +35.1
+   * - top and flat, polarity path of the scale stage (ECO netlist)
+     - +32.7
+     - -19.6
+
+The polarity path was hand-built by the ECO after the tie of the low ``step`` bits. The grade's
+fresh synthesis maps it with the engine's scale stage, and its slack is read in the grade's
+record. Hold does not move with the period.
+
+Clock pin slew window. In release 1.1 the top drove lane 3's core_clk pin over about 100 um of
+wire from a tree buffer, which left 85 ps of slew at the pin at FF and slowed the lane's own root
+buffer where only flat timing sees it. In the grade the top's tree is built as before, and then
+each lane core_clk pin gets a clock buffer (BUFx12_ASAP7_75t_L) placed beside it, driven from the
+net that fed the pin's old driver, so that its delay stands in for the old driver's
+(flow/lane_clock_buffers.tcl). The lane is built before the top's tree, so its runs and views take
+the slew that the top can deliver as a window on its clock ports, for each corner: late clock
+paths the largest slew and early ones the smallest. A slower edge moves every lane sink later,
+so each check sees the end of the window that is pessimistic for it. The window is the kit's
+output transition of the driving cell over the range of its input slew and load, with about 2 ps
+more below and 4 to 5 ps more above for the wire at the pin.
+
+.. list-table:: Clock pin slew window, ps (constraints/clock_pin_slew_1125.tcl)
+   :header-rows: 1
+   :widths: 20 36 14 14 14
+
+   * - Pin
+     - Driver, input slew, load
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - BUFx12_ASAP7_75t_L at the pin, 5 to 150 ps, 2.5 to 5 fF
+     - 13 to 28
+     - 9 to 21
+     - 7 to 18
+   * - ``lane_clk``
+     - the chip's BUFx4_ASAP7_75t_R at the top's port, 0 to 20 ps, 11 to 14 fF
+     - 36 to 64
+     - 24 to 41
+     - 17 to 29
+
+A session that knows its corner (the sign-off command's, and the flow's and checks' sessions of
+one corner) takes that corner's window, and one that loads several corners takes their union,
+which holds each. The top's clock check reads the slew at every lane clock pin at each corner and
+mode and fails outside the window, so host hold is met inside the lane beside its FIFO registers,
+as the port budgets say, and the top needs no hold buffers on host paths and no flat hold round.

@@ -1,13 +1,13 @@
 # CLOCK PIN SLEW AT THE LANES
 # The 1125 MHz grade's top is read as its sign-off reads it, with each lane by its Liberty view,
 # and the slew at every lane clock pin is held to the window that the lane's constraints take.
-CLOCK_PIN_SLEW_BUILD     := $(BUILD)
+CLOCK_PIN_SLEW_BUILD     := $(G1125)
 CLOCK_PIN_SLEW_TOP       := kauai_dpd
 CLOCK_PIN_SLEW_SDC_func  := constraints/kauai_dpd_1125_func.sdc
-CLOCK_PIN_SLEW_SDC_shift := constraints/kauai_dpd_1125_shift.sdc
+CLOCK_PIN_SLEW_SDC_shift := constraints/kauai_dpd_shift.sdc
 CLOCK_PIN_SLEW_WINDOW    := constraints/clock_pin_slew_1125.tcl
 CLOCK_PIN_SLEW_LANES     := u_lane0 u_lane1 u_lane2 u_lane3
-CLOCK_PIN_SLEW           := $(BUILD)/checks/clock_pin_slew
+CLOCK_PIN_SLEW           := $(G1125)/checks/clock_pin_slew
 
 # $(1) build folder, $(2) top's folder in it, $(3) mode, $(4) corner
 slew_env = CHECK_DESIGN=kauai_dpd CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_LANE=dpd_lane \

@@ -69,4 +69,4 @@ g1125-checks: g1125-gds
 	ln -sfn $(abspath $(BUILD)/signoff/dpd_lane_1125) $(G1125)/signoff/dpd_lane
 	$(g1125_make) -k $(OWN_CHECKS)
 
-G1125_SIGNOFF := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks
+G1125_SIGNOFF := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew selftest-clock-pin-slew
