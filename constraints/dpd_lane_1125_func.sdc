@@ -43,7 +43,12 @@ set lane_edge [at_mean_arrival lane_clk]
 # The grade's host budget is 401 ps at the top's pins. Its north strip adds a port buffer
 # (about 60 ps at SS into 15 fF) and up to 30 um of wire, so the lane takes 100 ps more.
 set_input_delay {*}$core_edge -max 501 [get_ports {sym_in* sym_valid}]
-set_input_delay {*}$core_edge -min 0 [get_ports {sym_in* sym_valid}]
+
+# In the top the FIFO registers clock up to 33 ps after the top's mean core_clk arrival, from
+# which the host's hold budget counts, and the strip's port buffer and wire delay a symbol by
+# about 10 ps at FF. Hold is met here, beside the FIFO registers, for symbols that arrive 30 ps
+# before the lane's mean arrival, so that the top needs no hold buffers on host paths.
+set_input_delay {*}$core_edge -min -30 [get_ports {sym_in* sym_valid}]
 
 # CORE_CLK: TOP LOGIC
 # These ports meet core_clk registers of the top next to the lane, so each side gets

@@ -70,3 +70,14 @@ g1125-checks: g1125-gds
 	$(g1125_make) -k $(OWN_CHECKS)
 
 G1125_SIGNOFF := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew selftest-clock-pin-slew
+
+# HAND-OFF
+# The grade's views, by the released hand-off rules run in the grade's copy, into
+# build/handoff/g1125 with a folder and a MANIFEST a level.
+G1125_HANDOFF := $(abspath $(HANDOFF))/g1125
+.PHONY: g1125-handoff
+g1125-handoff: g1125-gds
+	$(g1125_make) HANDOFF=$(G1125_HANDOFF) $(foreach level,$(LEVELS),$(G1125_HANDOFF)/$(level)/MANIFEST) \
+	  $(G1125_HANDOFF)/MANIFEST
+
+handoff: g1125-handoff
