@@ -69,7 +69,23 @@ g1125-checks: g1125-gds
 	ln -sfn $(abspath $(BUILD)/signoff/dpd_lane_1125) $(G1125)/signoff/dpd_lane
 	$(g1125_make) -k $(OWN_CHECKS)
 
-G1125_SIGNOFF := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew selftest-clock-pin-slew
+# HOLD BUFFERS ON HOST PATHS
+# The grade's top must place none: the lane meets host hold beside its FIFO registers. The check
+# must fail on release 1.1's top, whose routing stages and flat hold round placed them.
+.PHONY: g1125-host-hold selftest-host-hold
+g1125-host-hold: g1125-gds
+	$(CHECK_OPENROAD_PY) flow/checks/host_hold_buffers.py $(G1125)/kauai_dpd/6_final.odb \
+	  --hold-names $(call quote_each,$(CHECK_HOLD_NAMES)) --report $(G1125)/kauai_dpd/reports/host_hold_buffers.txt
+
+selftest-host-hold: $(ECO_TOP)/6_final.odb
+	@mkdir -p $(SELFTEST)
+	! $(CHECK_OPENROAD_PY) flow/checks/host_hold_buffers.py $< --hold-names $(call quote_each,$(CHECK_HOLD_NAMES)) \
+	  --report $(SELFTEST)/host_hold_buffers_eco.txt
+	grep -Eq '^hold buffer hold_flat_.* on host_sym' $(SELFTEST)/host_hold_buffers_eco.txt
+	@echo "selftest-host-hold: the check failed on release 1.1's top"
+
+G1125_SIGNOFF := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew selftest-clock-pin-slew \
+  g1125-host-hold selftest-host-hold
 
 # HAND-OFF
 # The grade's views, by the released hand-off rules run in the grade's copy, into
