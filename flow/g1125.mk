@@ -3,11 +3,11 @@
 # eco/negate.patch, in a copy of its own (build/g1125/src). There the grade's constraints take the
 # place of the released ones and its settings (flow/grade_1125.mk) are read last, and the released
 # flow builds both levels into build/g1125, so the released databases in build/ stay as they are
-# and the two can run side by side.
+# and the two can run side by side. The grade's synthesis comes out as release 1.1's, so the
+# outline solved from it is release 1.0's.
 G1125     := $(BUILD)/g1125
 G1125_SRC := $(G1125)/src
-g1125_make = $(MAKE) -C $(G1125_SRC) --no-print-directory BUILD=$(abspath $(G1125)) GRADE=1125 THREADS=$(THREADS) \
-  G1125_OUTLINE=$(abspath $(BUILD)/kauai_dpd/outline.json)
+g1125_make = $(MAKE) -C $(G1125_SRC) --no-print-directory BUILD=$(abspath $(G1125)) GRADE=1125 THREADS=$(THREADS)
 g1125_period     := 0.888889
 g1125_obs_period := 1.777778
 
@@ -43,7 +43,7 @@ $(G1125)/designs/dpd_lane.json: $(G1125_SRC)/design.json flow/eco_design.py
 	  --period core_clk=$(g1125_period) --period lane_clk=$(g1125_period)
 
 .PHONY: g1125-src g1125-gds g1125-lane g1125-views signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks
-g1125-src: $(G1125)/design.json $(G1125)/designs/dpd_lane.json $(BUILD)/kauai_dpd/outline.json
+g1125-src: $(G1125)/design.json $(G1125)/designs/dpd_lane.json
 
 # LAYOUT
 g1125-lane: g1125-src
@@ -84,8 +84,9 @@ selftest-host-hold: $(ECO_TOP)/6_final.odb
 	grep -Eq '^hold buffer hold_flat_.* on host_sym' $(SELFTEST)/host_hold_buffers_eco.txt
 	@echo "selftest-host-hold: the check failed on release 1.1's top"
 
-G1125_SIGNOFF := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew selftest-clock-pin-slew \
-  g1125-host-hold selftest-host-hold
+# The grade's own checks fail on the released databases, so their self-tests run with those.
+G1125_SIGNOFF   := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew g1125-host-hold
+G1125_SELFTESTS := selftest-clock-pin-slew selftest-host-hold
 
 # HAND-OFF
 # The grade's views, by the released hand-off rules run in the grade's copy, into

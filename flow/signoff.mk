@@ -22,5 +22,13 @@ power-sources: $(BUILD)/kauai_dpd/2_floorplan.odb
 	cmp $(BUILD)/kauai_dpd/power_sources.toml signoff/kauai_dpd.power.toml || \
 	  { echo "bump positions changed: copy $(BUILD)/kauai_dpd/power_sources.toml to signoff/kauai_dpd.power.toml"; exit 1; }
 
+# The released design and the grade share no build folder, so they run side by side.
+.PHONY: signoff-released signoff-g1125
 signoff:
-	$(MAKE) -k signoff-dpd_lane signoff-kauai_dpd $(OWN_CHECKS) $(ECO_SIGNOFF) $(G1125_SIGNOFF)
+	$(MAKE) -k -j2 signoff-released signoff-g1125
+
+signoff-released:
+	$(MAKE) -k -j1 signoff-dpd_lane signoff-kauai_dpd $(OWN_CHECKS) $(ECO_SIGNOFF) $(G1125_SELFTESTS)
+
+signoff-g1125:
+	$(MAKE) -k -j1 $(G1125_SIGNOFF)

@@ -110,18 +110,27 @@ team.
 | --- | --- | --- | --- |
 | GDS | LEVEL.gds | build/LEVEL/6_final.gds | the final DEF with the kit's cell GDS (SRAM cells empty) |
 | LEF abstract | LEVEL.lef | build/LEVEL/LEVEL.lef | 6_final.odb |
-| Liberty at SS, TT and FF | LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib | build/LEVEL/LEVEL_CORNER.lib | 6_final.odb and its SPEF, one corner a session, no driving cell, scan_en free, clock-tree arcs from the sinks' latencies |
+| Liberty at SS, TT and FF | LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib | build/LEVEL/LEVEL_CORNER.lib, for a top build/LEVEL/handoff_view_CORNER.lib | 6_final.odb and its SPEF, one corner a session, no driving cell, scan_en free, clock-tree arcs from the sinks' latencies; a top's held to its flat view |
 | netlist with scan | LEVEL.v | build/LEVEL/6_final.v | the final stage |
 | SPEF | LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef | build/LEVEL/6_final_CORNER.spef | one extraction, since the kit has one rule set |
 | SDC of both modes | LEVEL_func_SS.sdc to LEVEL_shift_FF.sdc | handoff | constraints/LEVEL_MODE.sdc read on 6_final.odb with the corner's Liberty and SPEF |
 | hold-buffer share | LEVEL/cell_checks.txt, hold_buffers.txt | LEVEL-cell-checks | 6_final.odb |
-| view check | LEVEL/view_check_SS.txt, _TT, _FF | build/handoff/LEVEL/view_check_CORNER.txt | the level's Liberty view and a session with the writer's settings |
+| view check | LEVEL/view_check_SS.txt, _TT, _FF | build/handoff/LEVEL/view_check_CORNER.txt | the level's Liberty view and a session with the writer's settings; for a top also the flat view |
 | timing at three corners | timing/timing.rst | timing-excerpts | one session a level, mode and corner, and the flat timing run |
 
 `make handoff` also writes the views of release 1.1's top (the ECO) into build/handoff/kauai_dpd_eco/ with the
-1.0.1 top's file names, since the cell is still `kauai_dpd`: GDS, LEF, the three Liberty views with the same view
-check, netlist, SPEF, cell checks and the patched SDCs of both modes as eco/negate.patch leaves them
-(flow/negate.mk). The per-corner resolved SDCs and timing excerpts are written for the 1.0.1 levels only.
+1.0.1 top's file names, since the cell is still `kauai_dpd` (flow/negate.mk). From release 1.1.1 that folder holds
+every view of the table above for release 1.1's top, written from its final database with the patched constraints:
+GDS, LEF, the Liberty views at SS, TT and FF with their view checks, netlist, SPEF, the SDC of both modes resolved
+at each corner, cell checks, and timing/timing.rst with the lane's, the ECO top's and the ECO's flat run's figures.
+
+A top's Liberty views (1.0.1 and release 1.1) are held to flat timing. The view writer reads the lanes through their
+views, whose scalar checks on the lane pins left the top's host hold requirements up to 19.9 ps short of flat at SS.
+So each corner also gets the same writer's view with the lanes flat (flow/checks/flat_view.tcl), and the shipped view
+takes every figure from the two in its pessimistic sense (flow/hold_view.py). The view check compares every port
+check and clock-tree, clock-to-output and pin-to-pin arc of the shipped view with the flat view within 0.5 ps, and
+its self-test fails on release 1.1's FF view as written. The lane's views stay as they are for the top's sign-off;
+doc/integration.rst gives their difference from flat and names the top's views as the ones to time the block with.
 
 The SDC in constraints/ sources the sign-off helper, whose port delays count from the register nearest the mean
 clock arrival. The hand-off SDC is therefore written by a session that has read it on the final layout, once a
