@@ -145,7 +145,14 @@ figures. Its summary agrees with run 16's record: top setup at SS +32.7 ps, flat
 Release runs
 ------------
 
-RELEASE_RUNS
+``signoff run --release`` of each configuration on run 16's build from the checkout at 122f192,
+with the locked limits compared (the lock now holds the 1125 MHz grade's limits too)::
+
+    SIGNOFF PASS dpd_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kauai_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kauai_dpd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Their record checks compared runs/signoff.csv (run 16's figures) and passed.
 
 What was not done
 -----------------

@@ -35,3 +35,4 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 28,dpd_lane,2,release 1.1: clean make signoff of the lane (run 13's layout again),34480,4138,48.2,18.5,0,2.8,0,0,10.2,,16_release_1_1.rst
 29,kauai_dpd,2,release 1.1: clean make signoff of the 1.0.1 top (run 13's layout again),6865,882,51.0,83.9,0,5.2,0,0,9.2,,16_release_1_1.rst
 30,kauai_dpd_eco,2,release 1.1: clean make signoff of the ECO stage with rounds and flat hold round,7119,917,51.0,32.7,0,5.3,0,0,10.4,1629,16_release_1_1.rst
+31,kauai_dpd_eco,2,release 1.1.1: hand-off views held to flat timing on run 16's build (no layout change),7119,917,51.0,32.7,0,5.3,0,0,10.4,205,17_release_1_1_1.rst

@@ -14,7 +14,7 @@ The channels between lanes carry wires only.
 
 **Release 1.1 (commit 2e1bba3, run 16) is signed off: one uninterrupted `make signoff` from a clean checkout
 gave SIGNOFF PASS for the lane, the 1.0.1 top and release 1.1's top, and every own check passed on release 1.1's
-top.** Release 1.1 adds the monitor polarity bit as a functional ECO on the routed 1.0.1 top, with a flat hold
+top. Release 1.1.1 (commit 122f192, run 17) completes its hand-off with no layout change.** Release 1.1 adds the monitor polarity bit as a functional ECO on the routed 1.0.1 top, with a flat hold
 round that puts 25 hold buffers at lane input pins (see Release 1.1). The 1.0.1 top itself still misses the
 project's own flat timing check in shift mode, by 2.4 ps at FF (9 endpoints) and 0.6 ps at SS (1 endpoint), from
 host_sym into two lanes' FIFO registers (signoff/pending); release 1.0's flat pass had rested on nets that were
@@ -145,6 +145,7 @@ pin, which rest on the lane's Liberty view.
 | 1.0 | 58e36ae | run 13: clean `make signoff`, SIGNOFF PASS at both levels, every own check passed; `--release` PASS (28 and 30) | first release |
 | 1.0.1 | 86951f7 | run 14: `make signoff` on run 13's build, SIGNOFF PASS at both levels (28 and 30), flat timing missed; `--release` PASS (28 and 30); `make handoff` with every view check passed | views and flat check; no layout change |
 | 1.1 | 2e1bba3 | run 16: clean `make signoff`, SIGNOFF PASS for the lane (26), the 1.0.1 top (28) and the ECO's top (29), every own check on the ECO's top passed; `--release` PASS (28, 30 and 31); `make handoff` with every view check passed | monitor polarity bit, as an ECO on the 1.0.1 top, with a flat hold round |
+| 1.1.1 | 122f192 | run 17: `make handoff` on run 16's build with every view check passed, flat comparison included; `--release` PASS (28, 30 and 31) | hand-off of release 1.1's top; top views held to flat timing; no layout change |
 
 Release 1.0.1 corrects the hand-off views and changes no layout or RTL. The view writer writes each Liberty
 view's clock-tree arcs again from the sinks' own latencies (flow/abstract.tcl), and `make handoff` reads every
@@ -166,6 +167,16 @@ input pin with under 5 ps of flat hold slack: the rounds read the lanes through 
 hides the 1.0.1 top's flat shift-mode miss (design review E6). Fill, extraction and GDS follow as in 1.0.1, and
 `make handoff` writes the ECO top's views (see Hand-off). Five trials on run 14's build led to this flow
 (runs/15_negate_eco.rst).
+
+Release 1.1.1 (commit 122f192, run 17, runs/17_release_1_1_1.rst) completes the hand-off of release 1.1's top and
+changes no layout, RTL or constraint, so run 16's databases, sign-off and figures stand. `make handoff` now writes
+for release 1.1's top the SDC of both modes resolved at SS, TT and FF and its timing at three corners, and holds
+both tops' Liberty views to flat timing (see Hand-off). The views as written were optimistic against flat by up to
+36.4 ps at SS, 28.0 at TT and 23.3 at FF (host_sym hold 19.9, 15.4 and 12.1 ps); the shipped views are not, and
+the view check, which now compares every figure with flat, passed on all nine views. The layout picture of release
+1.1 now marks the flat hold round's buffers as well (runs/17_kauai_dpd_eco.png). The lane's views, the sign-off
+configurations and the released scripts that build databases are unchanged; the clock-tree arc rewrite moved into
+flow/clock_tree_arcs.tcl, which writes the same views.
 
 Targets of release 1.1's top, all from run 16 (its sign-off of signoff/kauai_dpd_eco.toml, make eco-checks and
 the ECO's reports); the lane is unchanged and keeps the figures above.
