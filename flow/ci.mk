@@ -4,7 +4,7 @@ CI := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-function ci-lane-early ci-top-early
 
-ci: ci-model ci-function ci-eco-function ci-flow ci-top-early
+ci: ci-model ci-function ci-eco-function ci-g1125-function ci-flow ci-top-early
 
 ci-model:
 	python3 model/test_model.py

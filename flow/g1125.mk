@@ -42,6 +42,14 @@ $(G1125)/designs/dpd_lane.json: $(G1125_SRC)/design.json flow/eco_design.py
 	  --bench-define 'CASES_DIR="$(G1125_SRC)/tests/cases/"' \
 	  --period core_clk=$(g1125_period) --period lane_clk=$(g1125_period)
 
+# FUNCTION AT THE GRADE'S CLOCKS
+# The locked bench, coverage and mutants of both levels on the grade's sources, the top's bench
+# at the grade's period.
+.PHONY: ci-g1125-function
+ci-g1125-function: $(G1125)/design.json $(G1125)/designs/dpd_lane.json
+	signoff run signoff/kauai_dpd_1125.toml --only lock,design,bench,coverage,mutants --out $(CI)/kauai_dpd_1125_function
+	signoff run signoff/dpd_lane_1125.toml --only lock,design,bench,coverage,mutants --out $(CI)/dpd_lane_1125_function
+
 .PHONY: g1125-src g1125-gds g1125-lane g1125-views signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks
 g1125-src: $(G1125)/design.json $(G1125)/designs/dpd_lane.json
 
