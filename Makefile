@@ -68,7 +68,7 @@ $(BUILD)/kauai_dpd/outline.json: $(BUILD)/kauai_dpd/stamps/outline
 
 # FLOORPLAN
 $(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v $(BUILD)/kauai_dpd/outline.json FORCE
-	$(call stamp,$*,$^ flow/floorplan.py flow/scan.py,$(floorplan_settings))
+	$(call stamp,$*,$^ flow/floorplan.py flow/scan.py flow/tcl_call.py,$(floorplan_settings))
 
 $(BUILD)/kauai_dpd/stamps/floorplan: $(BUILD)/dpd_lane/dpd_lane.lef
 
@@ -85,7 +85,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/pdn
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 $(BUILD)/%/stamps/gpl: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$*,$^ $($*_SDC) flow/load.tcl flow/global_place.tcl flow/scan.py,$(place_settings))
+	$(call stamp,$*,$^ $($*_SDC) flow/load.tcl flow/global_place.tcl flow/scan.py flow/tcl_call.py,$(place_settings))
 
 $(BUILD)/kauai_dpd/stamps/gpl: $(BUILD)/dpd_lane/dpd_lane_SS.lib
 

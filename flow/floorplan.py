@@ -7,14 +7,11 @@ sys.path.insert(0, os.path.dirname(__file__))
 import odb  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
 import scan  # noqa: E402
+from tcl_call import tcl  # noqa: E402
 
 env = os.environ
 tech = Tech()
 design = Design(tech)
-
-
-def tcl(command):
-    return design.evalTclString(command)
 
 
 def um(value):
@@ -118,9 +115,9 @@ def spread(edge, group, start, end):
 def lane_floorplan(plan):
     die = plan["die"]
     core = plan["core"]
-    tcl(f"initialize_floorplan -site {env['SITE']} -die_area {{{' '.join(map(str, die))}}} "
+    tcl(design, f"initialize_floorplan -site {env['SITE']} -die_area {{{' '.join(map(str, die))}}} "
         f"-core_area {{{' '.join(map(str, core))}}}")
-    tcl(f"source {env['TRACKS']}")
+    tcl(design, f"source {env['TRACKS']}")
     flops = scan.swap_flops(block)
     print(f"scan flops swapped {flops}")
 
@@ -193,9 +190,9 @@ def top_floorplan(outline):
     margin_x = float(env["TOP_MARGIN_X"])
     margin_y = float(env["TOP_MARGIN_Y"])
     core = [margin_x, margin_y, die[2] - margin_x, die[3] - margin_y]
-    tcl(f"initialize_floorplan -site {env['SITE']} -die_area {{{' '.join(map(str, die))}}} "
+    tcl(design, f"initialize_floorplan -site {env['SITE']} -die_area {{{' '.join(map(str, die))}}} "
         f"-core_area {{{' '.join(map(str, core))}}}")
-    tcl(f"source {env['TRACKS']}")
+    tcl(design, f"source {env['TRACKS']}")
     flops = scan.swap_flops(block)
     print(f"scan flops swapped {flops}")
 
@@ -318,11 +315,11 @@ def top_floorplan(outline):
 
 
 # MAIN
-tcl(f"read_lef {env['TECH_LEF']}")
+tcl(design, f"read_lef {env['TECH_LEF']}")
 for lef in env["CELL_LEF"].split() + env["MACRO_LEF"].split() + env.get("BLOCK_LEF", "").split():
-    tcl(f"read_lef {lef}")
-tcl(f"read_verilog {env['OUT_DIR']}/1_synth.v")
-tcl(f"link_design {env['TOP']}")
+    tcl(design, f"read_lef {lef}")
+tcl(design, f"read_verilog {env['OUT_DIR']}/1_synth.v")
+tcl(design, f"link_design {env['TOP']}")
 block = design.getBlock()
 DBU = block.getDbUnitsPerMicron()
 PIN_DEPTH = float(env["PIN_DEPTH"])
@@ -335,7 +332,7 @@ else:
     top_floorplan(outline)
 
 # TAPS
-tcl(f"tapcell -distance {env['TAP_DISTANCE']} -tapcell_master {env['TAP_CELL']} -endcap_master {env['TAP_CELL']} "
-    f"-halo_width_x {env.get('SRAM_HALO', 0)} -halo_width_y {env.get('SRAM_HALO', 0)}")
+tcl(design, f"tapcell -distance {env['TAP_DISTANCE']} -tapcell_master {env['TAP_CELL']} "
+    f"-endcap_master {env['TAP_CELL']} -halo_width_x {env.get('SRAM_HALO', 0)} -halo_width_y {env.get('SRAM_HALO', 0)}")
 
 design.writeDb(sys.argv[2])

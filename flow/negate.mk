@@ -60,7 +60,7 @@ $(ECO_TOP)/stamps/synth: $(ECO_SRC)/design.json
 $(ECO_TOP)/stamps/negate: $(BUILD)/kauai_dpd/5_3_eco.odb $(BUILD)/kauai_dpd/reports/scan_chains.txt \
     $(ECO_SRC)/design.json FORCE
 	$(call stamp,kauai_dpd_eco,$^ $(kauai_dpd_eco_SDC) flow/load_corners.tcl flow/negate_eco.py \
-	  flow/negate_eco_netlist.py flow/scan.py,NEGATE_% ROUTE_% CELL_PAD DPL_%)
+	  flow/negate_eco_netlist.py flow/scan.py flow/tcl_call.py,NEGATE_% ROUTE_% CELL_PAD DPL_%)
 
 $(ECO_TOP)/5_route.odb: $(ECO_TOP)/stamps/negate
 	$(call run,kauai_dpd_eco,5_2_negate,env ECO_START=../kauai_dpd/5_3_eco.odb \

@@ -8,16 +8,7 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from negate_eco_netlist import PREFIX, add_negate_eco  # noqa: E402
 from scan import clock_of  # noqa: E402
-
-
-def tcl(design, command):
-    """Runs a Tcl command at global level and stops on its error, which evalTclString alone only
-    returns as text: a missing variable had left the thread count at 1 without a word."""
-    status = design.evalTclString(f"catch {{{command}}} ::eco_tcl_result")
-    result = design.evalTclString("set ::eco_tcl_result")
-    if status != "0":
-        sys.exit(f"negate eco: Tcl error in '{command}': {result}")
-    return result
+from tcl_call import tcl  # noqa: E402
 
 
 def connections(block):

@@ -6,6 +6,8 @@ import sys
 
 import odb
 
+from tcl_call import tcl
+
 PREFIX = "eco_negate"
 LOGIC_VT = "ASAP7_75t_R"
 FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
@@ -636,9 +638,9 @@ def main():
     report = add_negate_eco(design.getBlock())
 
     # New cells take their supplies from the rules stored with the grid
-    design.evalTclString("global_connect")
+    tcl(design, "global_connect")
     design.writeDb(db_out)
-    design.evalTclString(f"write_verilog {os.path.splitext(db_out)[0]}.v")
+    tcl(design, f"write_verilog {os.path.splitext(db_out)[0]}.v")
     with open(report_path, "w") as file:
         file.write("\n".join(report) + "\n")
     print("\n".join(report[:3]))

@@ -5,6 +5,8 @@ import sys
 
 import odb
 
+from tcl_call import tcl
+
 FLOP = re.compile(r"DFFHQNx(\d)_(ASAP7_75t_\w+)$")
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
 BAND_UM = 5.4
@@ -334,7 +336,7 @@ def main():
         sys.exit(f"scan: unknown command {command}")
 
     # Lockup latches and port buffers take their supplies from the rules stored with the grid
-    design.evalTclString("global_connect")
+    tcl(design, "global_connect")
     design.writeDb(db_out)
 
 
