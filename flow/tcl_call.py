@@ -3,8 +3,9 @@ import sys
 
 
 def tcl(design, command):
-    """Runs a Tcl command at global level and stops the stage on its error. evalTclString returns
-    an error as text and raises nothing, and a pure Tcl error prints nothing at all."""
+    """Runs a Tcl command at global level and stops the stage on its error, because evalTclString
+    returns an error as text and raises nothing. A pure Tcl error prints nothing of its own, and a
+    tool error's text is only its code."""
     status = design.evalTclString(f"catch {{{command}}} ::tcl_call_result")
     result = design.evalTclString("set ::tcl_call_result")
     if status != "0":
