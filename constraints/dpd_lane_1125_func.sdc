@@ -16,18 +16,21 @@ set_load 5 [all_outputs]
 # scan_en free, since one set of views serves both modes of the top.
 set timing_view [expr {[info exists ::timing_view] && $::timing_view}]
 if {!$timing_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # CLOCK PIN SLEW WINDOW
 # The top drives each lane's core_clk pin from a clock buffer at the pin, and each lane_clk
-# pin from its port a few um away, which the chip drives like any input. The lane is built
-# before the top's tree, so its runs and views take the slew that the top may deliver at each
-# clock pin as a window for each corner (doc/plan.rst, 1125 MHz grade): late clock paths the
-# largest slew and early ones the smallest, so that each check sees the end of the window that
-# is pessimistic for it. The top's clock check fails where a lane clock pin leaves its window.
-source [file join [file dirname [info script]] clock_pin_slew_1125.tcl]
-clock_pin_slew_window {core_clk core_clk lane_clk lane_clk}
+# pin from its port a few um away, which the chip drives like any input. The lane's views take
+# the slew that the top may deliver at each clock pin as a window for each corner (doc/plan.rst,
+# 1125 MHz grade): late clock paths the largest slew and early ones the smallest, so that each
+# check of the top sees the end of the window that is pessimistic for it. The top's clock pin
+# slew check fails where a lane clock pin leaves its window. The lane's own runs keep the
+# driving cell, which sign-off requires on every input, and whose slew lies inside the window.
+if {$timing_view} {
+  source [file join [file dirname [info script]] clock_pin_slew_1125.tcl]
+  clock_pin_slew_window {core_clk core_clk lane_clk lane_clk}
+}
 
 # SCAN ENABLE
 if {!$timing_view} {

@@ -26,7 +26,7 @@ $(G1125_SRC)/design.json: $(G1125)/stamps/src
 	patch -p1 -s -d $(G1125_SRC) < eco/negate.patch
 	$(if $(g1125_patch),patch -p1 -s -d $(G1125_SRC) < $(g1125_patch))
 	cd $(G1125_SRC)/constraints && cp dpd_lane_1125_func.sdc dpd_lane_func.sdc && \
-	  cp dpd_lane_1125_shift.sdc dpd_lane_shift.sdc && cp kauai_dpd_1125_func.sdc kauai_dpd_func.sdc
+	  cp kauai_dpd_1125_func.sdc kauai_dpd_func.sdc
 	touch $@
 
 # DESIGN DESCRIPTIONS

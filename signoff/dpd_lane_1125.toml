@@ -29,7 +29,7 @@ sdc = ["constraints/dpd_lane_1125_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dpd_lane_1125_shift.sdc"]
+sdc = ["constraints/dpd_lane_shift.sdc"]
 
 # CROSSINGS
 # Synthesis names a register after one of the nets that it drives, so the FIFO pointers
