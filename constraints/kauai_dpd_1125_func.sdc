@@ -81,7 +81,7 @@ set_input_delay {*}$apb_edge 0 [get_ports apb_rst_n]
 # ports are timed like the APB pins.
 set core_scan_in {}
 set lane_scan_out {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
 }
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -94,6 +94,13 @@ set_output_delay {*}$core_edge -max 344 $lane_scan_out
 set_output_delay {*}$core_edge -min 0 $lane_scan_out
 set_output_delay {*}$core_edge -max 100 $top_scan_out
 set_output_delay {*}$core_edge -min 0 $top_scan_out
+
+# At the grade's period the inputs of the top's chains 16 to 18 keep 100 ps outside like their
+# outputs: chain 18 starts on an obs_clk register in the tower, whose closest edge follows the
+# core_clk launch by one period, and with the lanes' 344 ps outside it missed by 42.7 ps.
+set top_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
+set_input_delay {*}$core_edge -max 100 $top_scan_in
+set_input_delay {*}$core_edge -min 0 $top_scan_in
 set_input_delay {*}$apb_edge -max 5000 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$apb_edge -max 5000 [get_ports {scan_out[19]}]

@@ -50,7 +50,7 @@ max_delay_ns = 10.0
 # Scan ports are the project's. In functional mode they carry nothing and are timed like
 # a lane's north-edge ports (half of the period, less 100 ps of strip buffers), apart
 # from chain 19, which holds the apb_clk registers and is timed like the APB pins, and
-# the outputs of the top's chains 16 to 18, which end in the tower far from their ports.
+# the top's chains 16 to 18, which start and end in the tower far from their ports.
 [[timing.port]]
 name = ["scan_in[19]"]
 modes = ["func"]
@@ -60,6 +60,11 @@ input_ns = [0.0, 5.0]
 name = ["scan_out[19]"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in[16]", "scan_in[17]", "scan_in[18]"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_in*"]
