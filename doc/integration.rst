@@ -1147,3 +1147,43 @@ traced. The views carry one clock-to-output arc per output, the latest, so a
 receiver's hold check on ``dac_code`` or ``apb_prdata`` should take the earliest arrival from
 the timing excerpts instead.
 
+
+The 1125 MHz grade (release 1.2)
+================================
+
+The grade is the same block for lanes at 28.125 GBd: core_clk and lane_clk0 to lane_clk3 at
+1125 MHz (888.889 ps), obs_clk at 562.5 MHz (1777.778 ps), apb_clk and the tester's shift
+clock at 100 MHz. Its function, registers, ports, pin positions, outline, SRAM tower and supply
+pins are those of release 1.1, and the tables above hold for it unless this section says
+otherwise. Its views are built by ``make handoff`` into ``build/handoff/g1125/`` with a folder
+and a MANIFEST a level, in the same files and with the same view checks as release 1.1.1's.
+
+.. list-table:: Port budgets of the grade, ps
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Ports
+     - Budget, min and max
+     - Counted from
+   * - ``host_sym``, ``host_valid``
+     - input 0, 401
+     - mean core_clk arrival
+   * - ``dac_code``
+     - output 0, 354
+     - mean lane_clk arrival
+   * - ``mon_data``, ``mon_valid``
+     - input 0, 888
+     - mean obs_clk arrival
+   * - APB pins
+     - 0, 5000
+     - mean apb_clk arrival
+
+Lane clock pins. The grade's top drives each lane's core_clk pin from a clock buffer placed
+beside the pin, so that the lane sees a sharp edge, and each lane_clk pin from its port a few um
+away. The lane's views take the slew that the top may deliver there as a window at each corner
+(core_clk 13 to 28 ps at SS, 9 to 21 at TT, 7 to 18 at FF; lane_clk 36 to 64, 24 to 41 and 17 to
+29 ps), late clock paths at the largest slew and early ones at the smallest, and the top's own
+check reads every lane clock pin at each corner and mode and fails outside the window. The
+lane's views therefore serve the top's sign-off at both ends of the window, and host hold is
+met inside the lane beside its FIFO registers, which hold a symbol that arrives 30 ps before
+the lane's mean core_clk arrival. The top places no hold buffer on a host path.
