@@ -1,24 +1,41 @@
 set started [clock milliseconds]
-source [file join [file dirname [info script]] load_design.tcl]
 
 # SESSION KIND
 # A flat session reads the lanes' netlists and parasitics as the flat check does. A view
 # session reads each lane as its Liberty cell, as the top's sign-off does.
 set kind $::env(LANE_PIN_KIND)
 set master $::env(LANE_PIN_BLOCK)
-if {$kind eq "flat"} {
-  if {$block_name ne $master} {
-    error "a flat session needs CHECK_BLOCK=$master"
+if {$kind ni {flat view}} {
+  error "LANE_PIN_KIND must be flat or view, not $kind"
+}
+
+# In openroad the SDC's helper leaves the database's block masters (the lanes and the SRAMs) out
+# of the mean clock arrival that port budgets count from. sta has no database, so the view
+# session names them, or the lanes' clock pins would become the DAC outputs' reference.
+if {$kind eq "view"} {
+  source /opt/signoff/sdc.tcl
+  proc ::clock_arrival::macros {} {
+    return $::env(LANE_PIN_MACROS)
   }
-} elseif {$kind eq "view"} {
+  rename ::source ::lane_pin_source
+  proc ::source {file args} {
+    if {[file normalize $file] eq "/opt/signoff/sdc.tcl"} return
+    uplevel 1 [list ::lane_pin_source $file {*}$args]
+  }
+}
+
+source [file join [file dirname [info script]] load_design.tcl]
+
+if {$kind eq "flat" && $block_name ne $master} {
+  error "a flat session needs CHECK_BLOCK=$master"
+}
+if {$kind eq "view"} {
   if {$block_name ne ""} {
     error "a view session reads $master as a Liberty cell, without CHECK_BLOCK"
   }
   # Sign-off reads the top's SPEF again after the SDC, whose arrival queries keep each net's
   # reduced model. In a flat session a second read would drop the lanes' halves of the nets.
   read_parasitics $::env(CHECK_SPEF)
-} else {
-  error "LANE_PIN_KIND must be flat or view, not $kind"
 }
 
 set lanes [lsort [lmap cell [get_cells -filter "ref_name == $master" *] { get_full_name $cell }]]
@@ -85,7 +102,17 @@ puts $report "corner $::env(CHECK_CORNER)"
 puts $report "checks $::env(CHECK_CHECKS)"
 puts $report "lanes $lanes"
 
+# Each clock's port budget reference, with its rising edge's latency midway between early and
+# late. The path iterators read arrivals that only a full timing update has found.
 set loaded [clock milliseconds]
+worst_slack -max
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  set pin $::clock_arrival::chosen($key)
+  set latency [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+  puts $report [format "reference %s %s %.2f" $clock $label [sta::time_sta_ui [lindex [dict values $latency] 0]]]
+}
+
 set slacks {}
 foreach lane $lanes {
   set pins {}
