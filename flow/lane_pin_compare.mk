@@ -1,8 +1,3 @@
-# LANE PINS: FLAT TIMING AGAINST THE TOP'S RUN
-# The top's run reads each lane through its Liberty view, so a view that is optimistic at a lane
-# pin shows only against flat timing. Every lane pin's worst setup and hold slack is taken in both
-# kinds of session and compared pin by pin. Run as make -f Makefile -f flow/lane_pin_compare.mk.
-
 # INPUTS
 # A build folder, the top's and the lane's folders in it, and each level's SDC with MODE in its name
 LANE_PIN_BUILD    := $(BUILD)
@@ -21,17 +16,17 @@ LANE_PINS := $(BUILD)/lane_pins
 lane_pin_top  = $(LANE_PIN_BUILD)/$(LANE_PIN_TOP)/6_final
 lane_pin_lane = $(LANE_PIN_BUILD)/$(LANE_PIN_LANE)/6_final
 lane_pin_sdc  = $(subst MODE,$(2),$(1))
-lane_pin_checks = CHECK_CHECKS='$(if $(filter $(1),$(CHECK_SETUP_CORNERS)),setup) hold' LANE_PIN_BLOCK=dpd_lane
+lane_pin_checks = CHECK_CHECKS='$(if $(filter $(1),$(CHECK_SETUP_CORNERS)),setup) hold'
 
 # $(1) mode, $(2) corner
 lane_pin_flat_env = $(call sta_env,kauai_dpd,$(1),$(2),$(lane_pin_top).v $(lane_pin_lane).v,$(lane_pin_top)_$(2).spef) \
   CHECK_SDC=$(call lane_pin_sdc,$(LANE_PIN_TOP_SDC),$(1)) CHECK_BLOCK=dpd_lane \
   CHECK_BLOCK_SPEF=$(lane_pin_lane)_$(2).spef CHECK_BLOCK_SDC=$(call lane_pin_sdc,$(LANE_PIN_LANE_SDC),$(1)) \
-  LANE_PIN_KIND=flat $(call lane_pin_checks,$(2))
+  LANE_PIN_KIND=flat LANE_PIN_BLOCK=dpd_lane $(call lane_pin_checks,$(2))
 lane_pin_view_env = $(call sta_env,kauai_dpd,$(1),$(2),$(lane_pin_top).v,$(lane_pin_top)_$(2).spef) \
   CHECK_LIBS='$(LIBS_$(2)) $(MACRO_LIB) $(subst CORNER,$(2),$(LANE_PIN_LANE_LIB))' \
-  CHECK_SDC=$(call lane_pin_sdc,$(LANE_PIN_TOP_SDC),$(1)) LANE_PIN_KIND=view LANE_PIN_MACROS='$(MACRO_NAMES) dpd_lane' \
-  $(call lane_pin_checks,$(2))
+  CHECK_SDC=$(call lane_pin_sdc,$(LANE_PIN_TOP_SDC),$(1)) LANE_PIN_KIND=view LANE_PIN_BLOCK=dpd_lane \
+  LANE_PIN_MACROS='$(MACRO_NAMES) dpd_lane' $(call lane_pin_checks,$(2))
 
 lane_pin_script := flow/checks/load_design.tcl flow/checks/lane_pin_slack.tcl
 lane_pin_flat_inputs = $(lane_pin_top).v $(lane_pin_top)_$(2).spef $(lane_pin_lane).v $(lane_pin_lane)_$(2).spef \
@@ -52,8 +47,9 @@ lane_pin_sessions := $(foreach kind,flat view,$(foreach mode,$(CHECK_MODES),$(fo
   $(LANE_PINS)/$(kind)_$(mode)_$(corner).txt)))
 
 # REPORTS
-# All twelve sessions, or both kinds of one mode and corner (lane-pin-compare-shift_FF).
-.PHONY: lane-pin-compare lane-pin-compare-% lane-pin-slack-test
+# All twelve sessions, or both kinds of one mode and corner (lane-pin-compare-shift_FF). The rules
+# take their settings from the Makefile: make -f Makefile -f flow/lane_pin_compare.mk lane-pin-compare
+.PHONY: lane-pin-compare lane-pin-slack-test
 
 lane-pin-compare: $(lane_pin_sessions)
 	$(CHECK_PYTHON) flow/checks/lane_pin_compare.py --tolerance-ps $(LANE_PIN_TOLERANCE_PS) \

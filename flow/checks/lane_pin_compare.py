@@ -51,7 +51,7 @@ def read_session(path):
                         figures[check] = slack(words[4 + 2 * position])
                     pins[words[1]] = (words[2], figures)
                 elif len(words) == 6 and words[0] == "through":
-                    # The cross-check's lines, which lane-pin-slack-test reads.
+                    # Cross-check lines of lane-pin-slack-test
                     pass
                 else:
                     raise ValueError
@@ -67,7 +67,7 @@ def read_session(path):
             "references": references, "seconds": seconds}
 
 
-# Bus bits of a lane form one group (u_lane0/sym_in[3] in u_lane0/sym_in).
+# Bus bits of one lane together (u_lane0/sym_in)
 def group_of(name):
     return re.sub(r"\[\d+\]$", "", name)
 
@@ -114,7 +114,8 @@ def main():
     extremes = []
     group_rows = []
     optimistic = []
-    flat_only_timed = []
+    view_untimed = []
+    flat_untimed = []
     unconstrained = {}
     for (mode, corner), kinds in sorted(pairs.items()):
         for kind in KINDS:
@@ -138,8 +139,7 @@ def main():
             where = "flat" if name in flat["pins"] else "the top's run"
             misses.append(f"{mode} {corner}: {name} is in {where} only")
 
-        # Port budgets count from the register nearest the mean clock arrival, which each kind of
-        # session finds for itself.
+        # Port budget references of both kinds
         for clock in sorted(set(flat["references"]) | set(view["references"])):
             flat_pin, flat_latency = flat["references"].get(clock, ("port", 0.0))
             view_pin, view_latency = view["references"].get(clock, ("port", 0.0))
@@ -153,6 +153,8 @@ def main():
         for check in flat["checks"]:
             groups = {}
             most = least = None
+            optimistic_count = len(optimistic)
+            untimed_count = len(view_untimed)
             for name in names:
                 flat_slack = flat["pins"][name][1][check]
                 view_slack = view["pins"][name][1][check]
@@ -165,11 +167,10 @@ def main():
                     unconstrained[(mode, corner, check)][group_of(name)] += 1
                     continue
                 if view_slack is None:
-                    misses.append(f"{mode} {corner} {check}: {name} is timed flat ({flat_slack:.2f} ps) "
-                                  f"and unconstrained in the top's run")
+                    view_untimed.append((mode, corner, check, name, figure(flat_slack)))
                     continue
                 if flat_slack is None:
-                    flat_only_timed.append((mode, corner, check, name, figure(view_slack)))
+                    flat_untimed.append((mode, corner, check, name, figure(view_slack)))
                     continue
 
                 difference = view_slack - flat_slack
@@ -184,9 +185,13 @@ def main():
                 if difference > args.tolerance_ps:
                     optimistic.append((mode, corner, check, name, f"{flat_slack:.2f}", f"{view_slack:.2f}",
                                        f"{difference:+.2f}"))
-                    misses.append(f"{mode} {corner} {check}: the top's run reads {name} {difference:.2f} ps "
-                                  f"above flat")
 
+            if len(optimistic) > optimistic_count:
+                misses.append(f"{mode} {corner} {check}: the top's run reads {len(optimistic) - optimistic_count} pins "
+                              f"more than {args.tolerance_ps:.2f} ps above flat")
+            if len(view_untimed) > untimed_count:
+                misses.append(f"{mode} {corner} {check}: {len(view_untimed) - untimed_count} pins are timed flat "
+                              f"and unconstrained in the top's run")
             if most is not None:
                 extremes.append((mode, corner, check, most[1], f"{most[0]:+.2f}", least[1], f"{least[0]:+.2f}"))
             for name, group in groups.items():
@@ -212,9 +217,10 @@ def main():
     lines += [f"Pins where the top's run is more than {args.tolerance_ps:.2f} ps above flat", ""]
     lines += (table(("mode", "corner", "check", "pin", "flat", "top's run", "difference"), optimistic)
               if optimistic else ["none"]) + [""]
+    lines += ["Pins timed flat and unconstrained in the top's run", ""]
+    lines += (table(("mode", "corner", "check", "pin", "flat"), view_untimed) if view_untimed else ["none"]) + [""]
     lines += ["Pins timed in the top's run and unconstrained flat", ""]
-    lines += (table(("mode", "corner", "check", "pin", "top's run"), flat_only_timed)
-              if flat_only_timed else ["none"]) + [""]
+    lines += (table(("mode", "corner", "check", "pin", "top's run"), flat_untimed) if flat_untimed else ["none"]) + [""]
     lines += ["Pins unconstrained in both kinds, by group", ""]
     rows = [(mode, corner, check, group, count)
             for (mode, corner, check), groups in sorted(unconstrained.items()) for group, count in sorted(groups.items())]
