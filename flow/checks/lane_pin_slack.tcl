@@ -9,7 +9,7 @@ if {$kind ni {flat view}} {
   error "LANE_PIN_KIND must be flat or view, not $kind"
 }
 
-# In openroad the SDC's helper leaves the database's block masters (the lanes and the SRAMs) out
+# In openroad /opt/signoff/sdc.tcl leaves the database's block masters (the lanes and the SRAMs) out
 # of the mean clock arrival that port budgets count from. sta has no database, so the view
 # session names them, or the lanes' clock pins would become the DAC outputs' reference.
 if {$kind eq "view"} {
