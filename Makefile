@@ -180,6 +180,7 @@ include flow/handoff.mk
 include flow/negate.mk
 include flow/g1125.mk
 include flow/clock_pin_slew.mk
+include flow/lane_pin_compare.mk
 
 # A grade's own settings, read last by the copy of the sources that builds it (flow/g1125.mk)
 GRADE :=

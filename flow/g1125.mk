@@ -92,8 +92,16 @@ selftest-host-hold: $(ECO_TOP)/6_final.odb
 	grep -Eq '^hold buffer hold_flat_.* on host_sym' $(SELFTEST)/host_hold_buffers_eco.txt
 	@echo "selftest-host-hold: the check failed on release 1.1's top"
 
+# FLAT TIMING AGAINST THE TOP'S RUN AT THE LANE PINS
+# Every lane pin's worst setup and hold slack, flat and with the lanes as their views, at SS, TT
+# and FF in both modes, from the grade's copy, where the constraints are the grade's.
+.PHONY: g1125-lane-pins
+g1125-lane-pins: g1125-gds
+	$(g1125_make) -j4 lane-pin-compare
+
 # The grade's own checks fail on the released databases, so their self-tests run with those.
-G1125_SIGNOFF   := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew g1125-host-hold
+G1125_SIGNOFF   := signoff-dpd_lane_1125 signoff-kauai_dpd_1125 g1125-checks clock-pin-slew g1125-host-hold \
+  g1125-lane-pins
 G1125_SELFTESTS := selftest-clock-pin-slew selftest-host-hold
 
 # HAND-OFF
