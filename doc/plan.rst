@@ -925,9 +925,12 @@ wire from a tree buffer, which left 85 ps of slew at the pin at FF and slowed th
 buffer where only flat timing sees it. In the grade the top's tree is built as before, and then
 each lane core_clk pin gets a clock buffer (BUFx12_ASAP7_75t_L) placed beside it, driven from the
 net that fed the pin's old driver, so that its delay stands in for the old driver's
-(flow/lane_clock_buffers.tcl). The lane is built before the top's tree, so its runs and views take
-the slew that the top can deliver as a window on its clock ports, for each corner: late clock
-paths the largest slew and early ones the smallest. A slower edge moves every lane sink later,
+(flow/lane_clock_buffers.tcl). The lane is built before the top's tree, so its views take the
+slew that the top can deliver as a window on its clock ports, for each corner: late clock paths
+the largest slew and early ones the smallest. The lane's own runs keep the SDC's driving cell on
+the clock ports, because sign-off requires a driving cell on every input, clocks included, in
+both modes; its slew into the lane's clock pins (about 21 ps at SS on core_clk and 52 ps on
+lane_clk) lies inside the window. A slower edge moves every lane sink later,
 so each check sees the end of the window that is pessimistic for it. The window is the kit's
 output transition of the driving cell over the range of its input slew and load, with about 2 ps
 more below and 4 to 5 ps more above for the wire at the pin.
@@ -954,6 +957,18 @@ more below and 4 to 5 ps more above for the wire at the pin.
 
 A session that knows its corner (the sign-off command's, and the flow's and checks' sessions of
 one corner) takes that corner's window, and one that loads several corners takes their union,
-which holds each. The top's clock check reads the slew at every lane clock pin at each corner and
-mode and fails outside the window, so host hold is met inside the lane beside its FIFO registers,
-as the port budgets say, and the top needs no hold buffers on host paths and no flat hold round.
+which holds each. The top's clock pin slew check (flow/checks/clock_pin_slew.py) reads the slew at
+every lane clock pin at each corner and mode and fails outside the window.
+
+Host hold. The host's hold budget counts from the top's mean core_clk arrival, while in run 16
+the lanes' FIFO registers clocked up to 33 ps later (the latest core_clk sink at SS, 302.9 ps,
+against the top's 238.5 to 293.7 ps), and the north strip's port buffer and wire delay a symbol
+by about 10 ps at FF. The lane therefore meets hold beside its FIFO registers for symbols that
+arrive 30 ps before its own mean core_clk arrival (``sym_in`` and ``sym_valid`` input delay -min
+-30 ps), and the top places no hold buffers on host paths (flow/checks/host_hold_buffers.py,
+which fails on release 1.1's top with its 78) and has no flat hold round.
+
+Scan ports. The top's own chains 16 to 18 start and end in the SRAM tower, far from their ports,
+so their inputs keep 100 ps outside like their outputs. Chain 18 starts on an obs_clk register,
+whose closest edge follows the core_clk launch by one core_clk period, and with the lanes' 344 ps
+it missed by 42.7 ps at global route on the grade's first top.
