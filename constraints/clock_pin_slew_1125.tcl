@@ -3,18 +3,19 @@
 # and largest over rise and fall (doc/plan.rst, 1125 MHz grade: clock pin slew window).
 # core_clk: a BUFx12_ASAP7_75t_L at the pin, input slew 5 to 150 ps, 2.5 to 5 fF of pin and
 # wire; lane_clk: the chip's BUFx4_ASAP7_75t_R at the top's port (the SDC's driver), 11 to
-# 14 fF of wire and pin. Each window is the kit's tables over those ranges with about 2 ps
-# more below and 4 to 5 ps more above for the wire at the pin. The lane's SDCs apply it to
+# 14 fF of wire and pin. Each window is the kit's tables over those ranges, extrapolated below
+# their smallest load as the timer does, with about 2 ps more below and 4 to 5 ps more above
+# for the wire at the pin. The lane's SDCs apply it to
 # its clock ports, and the top's clock pin slew check (flow/checks/clock_pin_slew.py) reads the same
 # lines and fails where a lane clock pin's slew leaves it.
 # Each row: pin, corner, smallest, largest.
 set ::clock_pin_slew_1125 {
-  core_clk SS 13 28
-  core_clk TT 9 21
-  core_clk FF 7 18
+  core_clk SS 10 28
+  core_clk TT 6 21
+  core_clk FF 5 18
   lane_clk SS 36 64
   lane_clk TT 24 41
-  lane_clk FF 17 29
+  lane_clk FF 17 31
 }
 
 # The corner of the session: the sign-off command's, or that of a flow or check session that

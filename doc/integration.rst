@@ -1181,8 +1181,8 @@ and a MANIFEST a level, in the same files and with the same view checks as relea
 Lane clock pins. The grade's top drives each lane's core_clk pin from a clock buffer placed
 beside the pin, so that the lane sees a sharp edge, and each lane_clk pin from its port a few um
 away. The lane's views take the slew that the top may deliver there as a window at each corner
-(core_clk 13 to 28 ps at SS, 9 to 21 at TT, 7 to 18 at FF; lane_clk 36 to 64, 24 to 41 and 17 to
-29 ps), late clock paths at the largest slew and early ones at the smallest, and the top's own
+(core_clk 10 to 28 ps at SS, 6 to 21 at TT, 5 to 18 at FF; lane_clk 36 to 64, 24 to 41 and 17 to
+31 ps), late clock paths at the largest slew and early ones at the smallest, and the top's own
 check reads every lane clock pin at each corner and mode and fails outside the window. The
 lane's views therefore serve the top's sign-off at both ends of the window, and host hold is
 met inside the lane beside its FIFO registers, which hold a symbol that arrives 30 ps before

@@ -932,8 +932,11 @@ the clock ports, because sign-off requires a driving cell on every input, clocks
 both modes; its slew into the lane's clock pins (about 21 ps at SS on core_clk and 52 ps on
 lane_clk) lies inside the window. A slower edge moves every lane sink later,
 so each check sees the end of the window that is pessimistic for it. The window is the kit's
-output transition of the driving cell over the range of its input slew and load, with about 2 ps
-more below and 4 to 5 ps more above for the wire at the pin.
+output transition of the driving cell over the range of its input slew and load, extrapolated below
+the tables' smallest load as the timer does, with about 2 ps more below and 4 to 5 ps more above
+for the wire at the pin. The grade's first top read 12.4 to 14.0 ps at SS and 7.2 to 7.9 ps at FF
+at the buffered core_clk pins and up to 28.0 ps at FF at the lane_clk pins, which set the lower
+core_clk bounds and the upper lane_clk bound at FF.
 
 .. list-table:: Clock pin slew window, ps (constraints/clock_pin_slew_1125.tcl)
    :header-rows: 1
@@ -946,14 +949,14 @@ more below and 4 to 5 ps more above for the wire at the pin.
      - FF
    * - ``core_clk``
      - BUFx12_ASAP7_75t_L at the pin, 5 to 150 ps, 2.5 to 5 fF
-     - 13 to 28
-     - 9 to 21
-     - 7 to 18
+     - 10 to 28
+     - 6 to 21
+     - 5 to 18
    * - ``lane_clk``
      - the chip's BUFx4_ASAP7_75t_R at the top's port, 0 to 20 ps, 11 to 14 fF
      - 36 to 64
      - 24 to 41
-     - 17 to 29
+     - 17 to 31
 
 A session that knows its corner (the sign-off command's, and the flow's and checks' sessions of
 one corner) takes that corner's window, and one that loads several corners takes their union,

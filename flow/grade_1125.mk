@@ -9,3 +9,7 @@ kauai_dpd_CTS_HOOKS       := flow/top_cts_hooks.tcl flow/lane_clock_buffers.tcl
 kauai_dpd_CTS_LANE_BUFFER := BUFx12_ASAP7_75t_L
 kauai_dpd_CTS_LANE_PINS   := core_clk
 
+
+# VIEWS
+# The lane's views take the clock pin slew window, which its SDC reads from a file of its own.
+$(BUILD)/dpd_lane/stamps/abstract: constraints/clock_pin_slew_1125.tcl
