@@ -109,7 +109,7 @@ eco-agreement:
 # Starting utilization is read from the floorplan, and the top's from the rows of its logic band.
 cell_limits = --hold-names $(call quote_each,$(CHECK_HOLD_NAMES)) --hold-limit $(CHECK_HOLD_SHARE_PCT) \
   --slvt-masters $(call quote_each,$(CHECK_SLVT_MASTERS)) --slvt-limit $(CHECK_SLVT_SHARE_PCT) \
-  --utilization $($(1)_UTILIZATION) --tolerance $($(1)_UTILIZATION_TOLERANCE) --placed-max $($(1)_PLACED_UTILIZATION_MAX)
+  --utilization $(or $($(1)_CHECK_UTILIZATION),$($(1)_UTILIZATION)) --tolerance $($(1)_UTILIZATION_TOLERANCE) --placed-max $($(1)_PLACED_UTILIZATION_MAX)
 
 dpd_lane-cell-checks:
 	@mkdir -p $(BUILD)/dpd_lane/reports

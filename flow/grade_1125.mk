@@ -13,3 +13,9 @@ kauai_dpd_CTS_LANE_PINS   := core_clk
 # VIEWS
 # The lane's views take the clock pin slew window, which its SDC reads from a file of its own.
 $(BUILD)/dpd_lane/stamps/abstract: constraints/clock_pin_slew_1125.tcl
+
+# CHECKS
+# The grade keeps release 1.0's outline, and its synthesis holds release 1.1's polarity logic
+# (5,329 cells against 1.0.1's 5,278), so the top's logic band starts at 54.2% where release 1.0
+# was sized for 52%.
+kauai_dpd_CHECK_UTILIZATION := 0.54

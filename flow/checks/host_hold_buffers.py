@@ -56,9 +56,10 @@ def main():
     lines.append(f"result {'PASS' if not hold else 'FAIL'}")
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:4] + lines[-1:]))
-    return 1 if hold else 0
+    print("\n".join(lines[:3] + lines[-1:]))
+    if hold:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    main()
