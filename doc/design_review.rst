@@ -396,16 +396,22 @@ release 1.1.1, F2 to F4 the grade of release 1.2.
      - minor
      - the lane's clock ports take a slew window: late paths the largest slew, early paths
        the smallest
-     - the grade's flat timing against the top's run, path by path at the lane pins, at
-       SS, TT and FF in both modes; open (release 1.2)
+     - the grade's flat timing against the top's run, path by path at every lane pin, at
+       SS, TT and FF in both modes (make g1125-lane-pins): ``sym_in`` hold at most 5.5 ps
+       above flat against 18.1 ps in release 1.1, but the outputs' single clock-to-output
+       arc reads hold up to 21.5 ps above flat, so the comparison fails at its 1.0 ps
+       tolerance and is listed (runs/18_g1125.rst); the slew window is in the lane's views
+       only, since sign-off requires the driving cell in the lane's runs; open
    * - F3
      - The lane is routed and its views written before the top's tree exists, so with a
        derived slew target nothing would check the slew that the top delivers.
      - minor
      - the lane takes the window that the plan derives for each corner, and the top's
        clock check reads the slew at each lane clock pin at each corner and mode
-     - the grade's clock check with its self-test on a database whose lane clock pin is
-       left unbuffered; open (release 1.2)
+     - the grade's clock pin slew check (flow/checks/clock_pin_slew.py) at every lane clock
+       pin at SS, TT and FF in both modes, passed on the grade's top, and its self-test,
+       which fails on release 1.1's top (lane 3's unbuffered core_clk pin, 85.5 ps at FF);
+       met in run 18, before a clean make signoff
    * - F4
      - The plan's period table gave the flat worst core_clk path as +71.7 ps, run 14's
        figure for 1.0.1. Release 1.1's flat run times the polarity path at +32.7 ps,
@@ -413,8 +419,10 @@ release 1.1.1, F2 to F4 the grade of release 1.2.
      - minor
      - the row is taken from run 16's flat run, and the polarity path is among those to
        redesign
-     - the grade's flat timing, with the polarity path's slack in its record; open
-       (release 1.2)
+     - the grade's flat timing: the fresh synthesis maps the polarity logic with the
+       engine, and the top's and the flat run close the LMS update path at +28.1 ps at SS
+       (``u_lms_engine.update[7]``; the top's worst path, +10.2 ps, is the access read data),
+       runs/18_g1125.rst; met in run 18, before a clean make signoff
    * - F5
      - 1.1.1 ships the lane's views unchanged, and a chip flow that times the top's
        netlist with them repeats the session that read +5.2 ps where flat read -2.4 ps

@@ -19,3 +19,6 @@ $(BUILD)/dpd_lane/stamps/abstract: constraints/clock_pin_slew_1125.tcl
 # (5,329 cells against 1.0.1's 5,278), so the top's logic band starts at 54.2% where release 1.0
 # was sized for 52%.
 kauai_dpd_CHECK_UTILIZATION := 0.54
+
+# PICTURE
+kauai_dpd_PICTURE_MARK := lane_clkbuf_*=lane_clock_buffer

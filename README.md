@@ -14,7 +14,8 @@ The channels between lanes carry wires only.
 
 **Release 1.1 (commit 2e1bba3, run 16) is signed off: one uninterrupted `make signoff` from a clean checkout
 gave SIGNOFF PASS for the lane, the 1.0.1 top and release 1.1's top, and every own check passed on release 1.1's
-top. Release 1.1.1 (commit 122f192, run 17) completes its hand-off with no layout change.** Release 1.1 adds the monitor polarity bit as a functional ECO on the routed 1.0.1 top, with a flat hold
+top. Release 1.1.1 (commit 122f192, run 17) completes its hand-off with no layout change.** Release 1.2, the
+1125 MHz grade, is built and passes its own checks but is not signed off (see Release 1.2). Release 1.1 adds the monitor polarity bit as a functional ECO on the routed 1.0.1 top, with a flat hold
 round that puts 25 hold buffers at lane input pins (see Release 1.1). The 1.0.1 top itself still misses the
 project's own flat timing check in shift mode, by 2.4 ps at FF (9 endpoints) and 0.6 ps at SS (1 endpoint), from
 host_sym into two lanes' FIFO registers (signoff/pending); release 1.0's flat pass had rested on nets that were
@@ -95,7 +96,9 @@ Make's exit status was 2, from the 1.0.1 top's flat check above.
 project's own checks with their self-tests: flat timing, clock insertion and skew, the ECO's agreement with
 sign-off, hold-buffer and SLVT shares and utilization (flow/checks.mk), and the scan flush and four-state reset
 simulation (flow/gatesim.mk). It then builds the ECO's top of release 1.1, signs it off and runs the own checks
-on it (flow/negate.mk). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
+on it (flow/negate.mk). Beside all that it builds the 1125 MHz grade into build/g1125, signs off both of its levels
+and runs the own checks, the clock pin slew check, the host-path check and the lane-pin comparison on it
+(flow/g1125.mk). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
 the main figures.
 
 ## Hand-off
@@ -201,6 +204,45 @@ the ECO's reports); the lane is unchanged and keeps the figures above.
 | mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | sign-off, run 16 |
 | scan flush | every chain shifts with all D pins unknown | 20 chains, 13,261 scan flops, 0 failed | scan flush, run 16 |
 
+## Release 1.2: the 1125 MHz grade (in progress, not signed off)
+
+The grade runs core_clk and lane_clk0 to lane_clk3 at 1125 MHz (888.889 ps) and obs_clk at 562.5 MHz for lanes
+at 28.125 GBd, with release 1.1's function, pins, outline and SRAM tower (doc/plan.rst, Release 1.2). flow/g1125.mk
+synthesizes release 1.1's RTL afresh in a copy of the sources with the grade's constraints (constraints/*_1125_*)
+and settings (flow/grade_1125.mk) and builds both levels into build/g1125, apart from the released databases;
+`make signoff` runs the released design and the grade side by side, and `make handoff` writes the grade's views
+into build/handoff/g1125. Its sign-off configurations are signoff/dpd_lane_1125.toml and kauai_dpd_1125.toml.
+
+The grade's top drives each lane core_clk pin from a clock buffer beside the pin, the lane's views take the slew
+the top may deliver there as a window at each corner, and the top's own check holds every lane clock pin to that
+window (flow/checks/clock_pin_slew.py). Host hold is met in the lane beside its FIFO registers, so the top places
+no hold buffers on host paths (flow/checks/host_hold_buffers.py) and has no flat hold round.
+
+Status, from run 18's second build (runs/18_g1125.rst), which is not a clean `make signoff`:
+
+| target | specification | grade 1125 | source |
+| --- | --- | --- | --- |
+| setup at SS, extracted, 5% OCV | met | lane +16.5 ps; top +10.2 ps; flat +10.2 ps (polarity path +28.1 ps) | sign-off and flat timing, run 18 |
+| hold at SS, TT, FF, functional | met | lane +17.9, +10.0, +5.1; top +7.0, +6.4, +5.0; flat +7.0, +6.4, +4.8 ps | timing excerpts and flat timing, run 18 |
+| hold in shift mode | met | lane +17.9, +10.0, +3.1; top +7.0, +6.4, +5.0; flat +7.0, +6.4, +4.8 ps | timing excerpts and flat timing, run 18 |
+| clock insertion and skew at SS | core_clk 595 ps, 60 ps a level, 100 ps across | top 289.5 to 342.2 ps, skew 52.7 ps; lanes 10.6 ps; 78.1 ps across | clock checks, run 18 |
+| lane clock pin slew | inside the window | core_clk 12.4 to 14.0 ps at SS, lane_clk up to 28.0 ps at FF; pass | clock pin slew check, run 18 |
+| hold buffers | under 8% a level, none on host paths | lane 1.44%, top 2.57%, 0 on host paths | cell and host-path checks, run 18 |
+| SLVT share | at most 28% | lane 10.20%, top 4.19%, block 9.91% | cell checks, run 18 |
+| static IR drop, top | 2% | 1.35%, with the lanes' power left out | sign-off, run 18 |
+| scan flush, four-state reset check | pass | 20 chains, 13,261 flops; pass | gatesim, run 18 |
+
+Open in the grade:
+- `dpd_lane_1125` ends SIGNOFF OPEN: the locked lane bench steps its clocks on a fixed 157 ps grid (942 ps) and
+  cannot apply 888.889 ps, so the lane's bench, power and IR items stay in signoff/pending, and the top's `levels`
+  item, which reads the lane's verdict, keeps `kauai_dpd_1125` OPEN (27 other checks passed). The top's power and
+  IR leave the lanes out for the same reason.
+- Flat timing against the top's run at every lane pin fails at its 1.0 ps tolerance (signoff/pending,
+  g1125-lane-pins): the views are optimistic by up to 21.5 ps on output hold, since a view gives each output one
+  clock-to-output arc, and by up to 5.5 ps on `sym_in` hold (18.1 ps in release 1.1).
+- No uninterrupted `make signoff` of all five configurations from a clean checkout has run, and no `--release` run
+  of the grade; release 1.2 has no commit yet.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD and sta, Yosys
@@ -214,9 +256,9 @@ make ci
 ```
 
 This is what `.ci/run` calls. It runs the model's own check, the bench of each level on the RTL with its
-coverage and mutants, the same for the patched sources of release 1.1, the lane through global placement with the floorplan and scan check and
+coverage and mutants, the same for the patched sources of release 1.1 and for the 1125 MHz grade at its clocks, the lane through global placement with the floorplan and scan check and
 `signoff run --early`, and the top's early sign-off on its synthesized netlist with the lane's placed views
-(17 minutes on this machine in a clean clone with an empty HOME, beside other runs). `make kauai_dpd-gds` builds
+(22 minutes on this machine in a clean clone with an empty HOME, beside other runs). `make kauai_dpd-gds` builds
 both levels to GDS into build/, and `make signoff` adds the sign-off runs and the own checks, then the ECO's top
 of release 1.1 with its sign-off and own checks (2 hours 46 minutes on 8 threads in run 16; 2 hours 7 minutes for
 both levels alone in run 13).
