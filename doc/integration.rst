@@ -1187,3 +1187,18 @@ check reads every lane clock pin at each corner and mode and fails outside the w
 lane's views therefore serve the top's sign-off at both ends of the window, and host hold is
 met inside the lane beside its FIFO registers, which hold a symbol that arrives 30 ps before
 the lane's mean core_clk arrival. The top places no hold buffer on a host path.
+
+The grade is not signed off yet. Run 18's second build (runs/18_g1125.rst) met setup at SS with
+16.5 ps in the lane and 10.2 ps at the top and in flat timing, and hold at every corner in both
+modes (flat +4.8 ps at FF). The top's core_clk sinks arrive 289.5 to 342.2 ps after the port at
+SS, and core_clk's skew across the levels is 78.1 ps. Its sign-off ended OPEN on two things the
+chip should know:
+
+- The lane's bench steps its clocks on a fixed 157 ps grid and cannot run at 888.889 ps, so the
+  lane has no sign-off power or IR figure at the grade, and the top's power (23.6 mW at TT) and
+  drop (1.35%) leave the lanes out. Scaled with the clock from run 13, the lanes add about
+  66 mW, for about 90 mW for the block and a drop near 1.45%.
+- The lane's views, even at the window's edges, time a lane output's hold with its latest
+  clock-to-output, up to 21.5 ps above flat timing at SS, and ``sym_in`` hold up to 5.5 ps above.
+  The top's own views in ``build/handoff/g1125/kauai_dpd`` are held to flat timing, as release
+  1.1.1's are, and are the ones to time the block with.
