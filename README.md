@@ -126,6 +126,8 @@ team.
 every view of the table above for release 1.1's top, written from its final database with the patched constraints:
 GDS, LEF, the Liberty views at SS, TT and FF with their view checks, netlist, SPEF, the SDC of both modes resolved
 at each corner, cell checks, and timing/timing.rst with the lane's, the ECO top's and the ECO's flat run's figures.
+It also writes the 1125 MHz grade's views into build/handoff/g1125/, a folder a level with the files and checks of
+the table above (flow/g1125.mk); run 18 wrote them with every view check passed.
 
 A top's Liberty views (1.0.1 and release 1.1) are held to flat timing. The view writer reads the lanes through their
 views, whose scalar checks on the lane pins left the top's host hold requirements up to 19.9 ps short of flat at SS.
