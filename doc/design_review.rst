@@ -400,7 +400,8 @@ release 1.1.1, F2 to F4 the grade of release 1.2.
        SS, TT and FF in both modes (make g1125-lane-pins): ``sym_in`` hold at most 5.5 ps
        above flat against 18.1 ps in release 1.1, but the outputs' single clock-to-output
        arc reads hold up to 21.5 ps above flat, so the comparison fails at its 1.0 ps
-       tolerance and is listed (runs/18_g1125.rst); the slew window is in the lane's views
+       tolerance in runs 18 and 19 and is listed (runs/18_g1125.rst, runs/19_release_1_2.rst);
+       the slew window is in the lane's views
        only, since sign-off requires the driving cell in the lane's runs; open
    * - F3
      - The lane is routed and its views written before the top's tree exists, so with a
@@ -411,7 +412,7 @@ release 1.1.1, F2 to F4 the grade of release 1.2.
      - the grade's clock pin slew check (flow/checks/clock_pin_slew.py) at every lane clock
        pin at SS, TT and FF in both modes, passed on the grade's top, and its self-test,
        which fails on release 1.1's top (lane 3's unbuffered core_clk pin, 85.5 ps at FF);
-       met in run 18, before a clean make signoff
+       met in run 18 and again in run 19, the clean make signoff of release 1.2
    * - F4
      - The plan's period table gave the flat worst core_clk path as +71.7 ps, run 14's
        figure for 1.0.1. Release 1.1's flat run times the polarity path at +32.7 ps,
@@ -422,7 +423,7 @@ release 1.1.1, F2 to F4 the grade of release 1.2.
      - the grade's flat timing: the fresh synthesis maps the polarity logic with the
        engine, and the top's and the flat run close the LMS update path at +28.1 ps at SS
        (``u_lms_engine.update[7]``; the top's worst path, +10.2 ps, is the access read data),
-       runs/18_g1125.rst; met in run 18, before a clean make signoff
+       runs/18_g1125.rst; met in run 18 and again in run 19, the clean make signoff of release 1.2
    * - F5
      - 1.1.1 ships the lane's views unchanged, and a chip flow that times the top's
        netlist with them repeats the session that read +5.2 ps where flat read -2.4 ps

@@ -1188,7 +1188,8 @@ lane's views therefore serve the top's sign-off at both ends of the window, and 
 met inside the lane beside its FIFO registers, which hold a symbol that arrives 30 ps before
 the lane's mean core_clk arrival. The top places no hold buffer on a host path.
 
-The grade is not signed off yet. Run 18's second build (runs/18_g1125.rst) met setup at SS with
+The grade, release 1.2 (commit 2d9f642), is not signed off. Run 19's clean make signoff
+(runs/19_release_1_2.rst) rebuilt it byte for byte as run 18's second build (runs/18_g1125.rst), which met setup at SS with
 16.5 ps in the lane and 10.2 ps at the top and in flat timing, and hold at every corner in both
 modes (flat +4.8 ps at FF). The top's core_clk sinks arrive 289.5 to 342.2 ps after the port at
 SS, and core_clk's skew across the levels is 78.1 ps. Its sign-off ended OPEN on two things the

@@ -40,3 +40,8 @@ run,level,segments,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_
 33,kauai_dpd_1125,2,grade 1125 attempt 1: top on attempt 1's lane (flow's final report; chain 18 scan budget missed at global route),,,,3.7,0,5.5,,,,,18_g1125.rst
 34,dpd_lane_1125,2,grade 1125 attempt 2: lane with the sign-off driver in its runs and the window in its views,34600,4149,48.3,16.5,0,3.1,0,0,10.2,3190,18_g1125.rst
 35,kauai_dpd_1125,2,grade 1125 attempt 2: top with lane clock pin buffers and no hold buffers on host paths,6952,897,51.6,10.2,0,5.0,0,0,4.2,2431,18_g1125.rst
+36,dpd_lane,2,release 1.2: clean make signoff of the lane (run 16's sha256),34480,4138,48.2,18.5,0,2.8,0,0,10.2,,19_release_1_2.rst
+37,kauai_dpd,2,release 1.2: clean make signoff of the 1.0.1 top (run 16's sha256),6865,882,51.0,83.9,0,5.2,0,0,9.2,,19_release_1_2.rst
+38,kauai_dpd_eco,2,release 1.2: clean make signoff of release 1.1's ECO top (run 16's sha256),7119,917,51.0,32.7,0,5.3,0,0,10.4,,19_release_1_2.rst
+39,dpd_lane_1125,2,release 1.2: clean make signoff of the grade's lane (as run 18 attempt 2),34600,4149,48.3,16.5,0,3.1,0,0,10.2,,19_release_1_2.rst
+40,kauai_dpd_1125,2,release 1.2: clean make signoff of the grade's top (as run 18 attempt 2),6952,897,51.6,10.2,0,5.0,0,0,4.2,,19_release_1_2.rst

@@ -92,6 +92,17 @@ the 1.0.1 top with run 13's layout to the byte (DEF, netlist and lane views), bu
 off all three. Its own checks passed on the ECO's top, flat timing included (shift-mode hold at FF +4.7 ps).
 Make's exit status was 2, from the 1.0.1 top's flat check above.
 
+Status by grade, from run 19 (runs/19_release_1_2.rst), release 1.2's clean `make signoff`:
+
+- Released grade, 1062.5 MHz (releases 1.0 to 1.1.1): closed. The lane, the 1.0.1 top and the ECO's top came out
+  with run 16's sha256 and ended SIGNOFF PASS (26, 28 and 29 items; `--release` 28, 30 and 31). Every own check
+  passed on the ECO's top. Open: the 1.0.1 top's flat shift-mode hold miss (signoff/pending, flat-timing), which
+  release 1.1's top closes.
+- 1125 MHz grade (release 1.2): not signed off. Setup, hold, clocks, cells, scan, reset and views pass at both
+  levels and flat, and every sign-off item passes but the lane's bench, power and IR, which the locked lane bench
+  cannot run at 888.889 ps, and the top's `levels` item, which follows the lane. Open as well: the lane-pin
+  comparison of flat timing with the top's run (signoff/pending, g1125-lane-pins). See Release 1.2.
+
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the lane and then on the top, and runs the
 project's own checks with their self-tests: flat timing, clock insertion and skew, the ECO's agreement with
 sign-off, hold-buffer and SLVT shares and utilization (flow/checks.mk), and the scan flush and four-state reset
@@ -151,6 +162,7 @@ pin, which rest on the lane's Liberty view.
 | 1.0.1 | 86951f7 | run 14: `make signoff` on run 13's build, SIGNOFF PASS at both levels (28 and 30), flat timing missed; `--release` PASS (28 and 30); `make handoff` with every view check passed | views and flat check; no layout change |
 | 1.1 | 2e1bba3 | run 16: clean `make signoff`, SIGNOFF PASS for the lane (26), the 1.0.1 top (28) and the ECO's top (29), every own check on the ECO's top passed; `--release` PASS (28, 30 and 31); `make handoff` with every view check passed | monitor polarity bit, as an ECO on the 1.0.1 top, with a flat hold round |
 | 1.1.1 | 122f192 | run 17: `make handoff` on run 16's build with every view check passed, flat comparison included; `--release` PASS (28, 30 and 31) | hand-off of release 1.1's top; top views held to flat timing; no layout change |
+| 1.2 | 2d9f642 | run 19: clean `make signoff` of the released design and the grade side by side; released design SIGNOFF PASS (26, 28 and 29) with run 16's sha256, `--release` PASS (28, 30 and 31); the grade SIGNOFF OPEN (lane bench, power, IR; top levels), `--release` FAIL on the same items; `make g1125-handoff` with every view check passed | the 1125 MHz grade beside release 1.1, **not signed off**; released design unchanged |
 
 Release 1.0.1 corrects the hand-off views and changes no layout or RTL. The view writer writes each Liberty
 view's clock-tree arcs again from the sinks' own latencies (flow/abstract.tcl), and `make handoff` reads every
@@ -206,7 +218,11 @@ the ECO's reports); the lane is unchanged and keeps the figures above.
 | mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | sign-off, run 16 |
 | scan flush | every chain shifts with all D pins unknown | 20 chains, 13,261 scan flops, 0 failed | scan flush, run 16 |
 
-## Release 1.2: the 1125 MHz grade (in progress, not signed off)
+## Release 1.2: the 1125 MHz grade (not signed off)
+
+Release 1.2 is commit 2d9f642, made by run 19 (runs/19_release_1_2.rst). The grade is **not signed off**: its
+lane's sign-off cannot pass with the locked lane bench (see below). The released design in the same commit builds
+as before, with run 16's sha256, and stays signed off.
 
 The grade runs core_clk and lane_clk0 to lane_clk3 at 1125 MHz (888.889 ps) and obs_clk at 562.5 MHz for lanes
 at 28.125 GBd, with release 1.1's function, pins, outline and SRAM tower (doc/plan.rst, Release 1.2). flow/g1125.mk
@@ -214,36 +230,41 @@ synthesizes release 1.1's RTL afresh in a copy of the sources with the grade's c
 and settings (flow/grade_1125.mk) and builds both levels into build/g1125, apart from the released databases;
 `make signoff` runs the released design and the grade side by side, and `make handoff` writes the grade's views
 into build/handoff/g1125. Its sign-off configurations are signoff/dpd_lane_1125.toml and kauai_dpd_1125.toml.
+The grade needed no RTL patch: its fresh synthesis is byte for byte the ECO's reference synthesis of release 1.1.
 
 The grade's top drives each lane core_clk pin from a clock buffer beside the pin, the lane's views take the slew
 the top may deliver there as a window at each corner, and the top's own check holds every lane clock pin to that
 window (flow/checks/clock_pin_slew.py). Host hold is met in the lane beside its FIFO registers, so the top places
 no hold buffers on host paths (flow/checks/host_hold_buffers.py) and has no flat hold round.
 
-Status, from run 18's second build (runs/18_g1125.rst), which is not a clean `make signoff`:
+Targets of the grade, all from run 19's build (its sign-off runs, own checks and `make g1125-handoff`), which
+came out byte for byte as run 18's second build (runs/18_g1125.rst has the table against release 1.1):
 
-| target | specification | grade 1125 | source |
+| target | specification or goal | grade 1125 | source |
 | --- | --- | --- | --- |
-| setup at SS, extracted, 5% OCV | met | lane +16.5 ps; top +10.2 ps; flat +10.2 ps (polarity path +28.1 ps) | sign-off and flat timing, run 18 |
-| hold at SS, TT, FF, functional | met | lane +17.9, +10.0, +5.1; top +7.0, +6.4, +5.0; flat +7.0, +6.4, +4.8 ps | timing excerpts and flat timing, run 18 |
-| hold in shift mode | met | lane +17.9, +10.0, +3.1; top +7.0, +6.4, +5.0; flat +7.0, +6.4, +4.8 ps | timing excerpts and flat timing, run 18 |
-| clock insertion and skew at SS | core_clk 595 ps, 60 ps a level, 100 ps across | top 289.5 to 342.2 ps, skew 52.7 ps; lanes 10.6 ps; 78.1 ps across | clock checks, run 18 |
-| lane clock pin slew | inside the window | core_clk 12.4 to 14.0 ps at SS, lane_clk up to 28.0 ps at FF; pass | clock pin slew check, run 18 |
-| hold buffers | under 8% a level, none on host paths | lane 1.44%, top 2.57%, 0 on host paths | cell and host-path checks, run 18 |
-| SLVT share | at most 28% | lane 10.20%, top 4.19%, block 9.91% | cell checks, run 18 |
-| static IR drop, top | 2% | 1.35%, with the lanes' power left out | sign-off, run 18 |
-| scan flush, four-state reset check | pass | 20 chains, 13,261 flops; pass | gatesim, run 18 |
+| setup at SS, extracted, 5% OCV | met at 888.889 ps | lane +16.5 ps; top +10.2 ps; flat +10.2 ps (polarity path +28.1 ps) | sign-off and flat timing, run 19 |
+| hold at SS, TT, FF, functional | met | lane +17.9, +10.0, +5.1; top +7.0, +6.4, +5.0; flat +7.0, +6.4, +4.8 ps | timing excerpts and flat timing, run 19 |
+| hold in shift mode | met | lane +17.9, +10.0, +3.1; top +7.0, +6.4, +5.0; flat +7.0, +6.4, +4.8 ps | timing excerpts and flat timing, run 19 |
+| clock insertion and skew at SS | core_clk 595 ps, 60 ps a level, 100 ps across | top 289.5 to 342.2 ps, skew 52.7 ps; lanes 10.6 ps; 78.1 ps across | clock check, run 19 |
+| lane clock pin slew | inside the window | core_clk 12.4 to 14.0 ps at SS, lane_clk up to 28.0 ps at FF; 0 outside | clock pin slew check, run 19 |
+| hold buffers | under 8% a level, none on host paths | lane 1.44%, top 2.57%, 0 of 204 host-path cells | cell and host-path checks, run 19 |
+| SLVT share | at most 28% of cells | lane 10.20%, top 4.19%, block 9.91% | cell checks, run 19 |
+| static IR drop, top | 2% | 1.35%, with the lanes' power left out | sign-off, run 19 |
+| power, workload at TT | reported | top 23.60 mW without the lanes; lanes not measured (about 66 mW scaled from run 13) | sign-off, run 19 |
+| DRC, LVS, routing | clean | clean at both levels | sign-off, run 19 |
+| scan flush, four-state reset check | pass | 20 chains, 13,261 flops; pass | gatesim, run 19 |
+| views | every view check, flat comparison at the top | pass, lane and top at SS, TT and FF | `make g1125-handoff`, run 19 |
 
 Open in the grade:
-- `dpd_lane_1125` ends SIGNOFF OPEN: the locked lane bench steps its clocks on a fixed 157 ps grid (942 ps) and
-  cannot apply 888.889 ps, so the lane's bench, power and IR items stay in signoff/pending, and the top's `levels`
-  item, which reads the lane's verdict, keeps `kauai_dpd_1125` OPEN (27 other checks passed). The top's power and
-  IR leave the lanes out for the same reason.
+- `dpd_lane_1125` ends SIGNOFF OPEN, and FAIL under `--release`: the locked lane bench steps its clocks on a fixed
+  157 ps grid (942 ps) and cannot apply 888.889 ps, so the lane's bench, power and IR items stay in
+  signoff/pending. The top's `levels` item reads the lane's verdict and keeps `kauai_dpd_1125` OPEN (27 other
+  items passed). The top's power and IR leave the lanes out for the same reason. This needs a lane bench that
+  runs at the grade's period, which the locked testbench is not; no layout attempt can close it.
 - Flat timing against the top's run at every lane pin fails at its 1.0 ps tolerance (signoff/pending,
-  g1125-lane-pins): the views are optimistic by up to 21.5 ps on output hold, since a view gives each output one
-  clock-to-output arc, and by up to 5.5 ps on `sym_in` hold (18.1 ps in release 1.1).
-- No uninterrupted `make signoff` of all five configurations from a clean checkout has run, and no `--release` run
-  of the grade; release 1.2 has no commit yet.
+  g1125-lane-pins): the lane's views are optimistic by up to 21.5 ps on output hold, since a view gives each output
+  one clock-to-output arc, and by up to 5.5 ps on `sym_in` hold (18.1 ps in release 1.1). Flat timing itself
+  passes at every corner in both modes.
 
 ## Tools
 
@@ -262,5 +283,5 @@ coverage and mutants, the same for the patched sources of release 1.1 and for th
 `signoff run --early`, and the top's early sign-off on its synthesized netlist with the lane's placed views
 (22 minutes on this machine in a clean clone with an empty HOME, beside other runs). `make kauai_dpd-gds` builds
 both levels to GDS into build/, and `make signoff` adds the sign-off runs and the own checks, then the ECO's top
-of release 1.1 with its sign-off and own checks (2 hours 46 minutes on 8 threads in run 16; 2 hours 7 minutes for
-both levels alone in run 13).
+of release 1.1 with its sign-off and own checks, and beside them the 1125 MHz grade (3 hours 9 minutes on 8 threads
+in run 19; the released design alone took 2 hours 46 minutes in run 16, both levels alone 2 hours 7 minutes in run 13).
