@@ -63,8 +63,9 @@ Clocks
 Every crossing between these clocks is synchronized inside the block, so the chip may
 run them with any phase. We rely on two relations that timing does not use:
 
-- The lane FIFOs have the same rate on both sides. A lane_clk that stops or slips shows
-  up as an underflow or overflow in FLAGS.
+- The lane FIFOs have the same rate on both sides. A lane_clk stop long enough to fill
+  the FIFO shows up as an overflow in FLAGS. A shorter stop, or a slip, moves the lane's
+  FIFO residence and shows nowhere.
 - The record-to-sample alignment holds only while obs_clk keeps its phase to core_clk. A
   phase step needs a new calibration, as a reset does.
 

@@ -326,8 +326,10 @@ entries are unsigned 8-bit.
   is priming or has underflowed, gives the idle code ``level[0]`` in all 25 slots.
 - Every symbol of an invalid or missing word reads as 0 in the windows of its
   neighbours.
-- The code of word ``w`` leaves on the sixth lane_clk edge after the FIFO read of
-  ``w`` (the Kauai-DPD plan, Lane pipeline).
+- A word dropped on a full FIFO never reaches the read side, so the words read before
+  and after it are neighbours in the windows.
+- The code of word ``w`` leaves on the fifth lane_clk edge after the edge that reads
+  ``w`` from the FIFO (edge 6 of the Kauai-DPD plan, Lane pipeline).
 - After a lane reset the corrections are 0 and the level map is 0x20, 0x60, 0xA0 and
   0xE0 for symbols 0 to 3.
 - A table entry changed while traffic runs takes effect for whole codes. Each code uses
@@ -427,7 +429,7 @@ Records and samples
      - ``cap_valid``
    * -
      - ``[14]``
-     - 0
+     - 0 from a capture. A window write stores it, and BATCH ignores it.
    * -
      - ``[13:0]``
      - ``cap_window``
@@ -530,7 +532,7 @@ must accept any count. Bits outside the fields are ignored on write and read as 
    * - 0x400 to 0x7FC
      - capture window
      - RW, indirect
-     - capture SRAM word ``addr[9:2]``
+     - all 32 bits of capture SRAM word ``addr[9:2]``
    * - 0x800 to 0xBFC
      - obs window
      - RO, indirect
@@ -749,8 +751,9 @@ command.
      - lane, LOAD
      - one load of ``LOAD.addr`` and ``LOAD.data`` into the lane
 
-Times are in core_clk cycles from the command's arrival at the core. The two
-handshake crossings add a few apb_clk cycles to busy.
+Times are in core_clk cycles from the command's arrival at the core. The core takes a
+command within four core_clk cycles of the setup edge of its CMD write, and
+STATUS.busy reads 0 at most six apb_clk cycles after the command ends.
 
 - CAPTURE takes about 1,100 cycles when the obs side is aligned: up to 34 cycles to the
   start count, 1,024 cycles of records and the return of ``obs_done``. It waits for
@@ -830,9 +833,10 @@ A lane must be calibrated before its first batch, and again after:
 
 - any reset of core, obs or that lane
 - any underflow or overflow of that lane's FIFO (FLAGS)
-- any stop of core_clk or obs_clk, however short, because the sample counters of the two
-  domains then no longer run in step (a stop long enough to underflow the FIFO also shows
-  in FLAGS, a shorter one shows nowhere)
+- any stop of core_clk, obs_clk or that lane's lane_clk, however short, because the
+  sample counters of core and obs then no longer run in step or the lane's FIFO
+  residence moves (a stop long enough to underflow or overflow the FIFO also shows in
+  FLAGS, a shorter one shows nowhere)
 
 A batch run with stale values adapts against the wrong symbols. An APB reset clears
 the ALIGN registers but not the alignment itself, so firmware may write back the
@@ -843,15 +847,16 @@ Resets
 
 Every reset port is asynchronous and active low and passes through a two-flop
 synchronizer of its own clock, so a domain is in reset from the second edge after its
-port falls to the second edge after it rises. The clocks must run during a reset, and
-both clocks of a lane during either of its resets. The resets may be asserted
-together and released in any order.
+port falls to the second edge after it rises. Each clock must run while its reset port
+is low, and both clocks of a lane while either of its reset ports is low. The resets may
+be asserted together and released in any order.
 
 Minimum lengths
 ---------------
 
 A reset must last until each other domain that it affects has seen it and has
-cleared what it must.
+cleared what it must. Once released, a reset port stays high for at least three cycles
+of its clock before it falls again.
 
 .. list-table::
    :header-rows: 1
@@ -904,8 +909,8 @@ Each reset alone
    * - ``lane_rst_nN``
      - read side, pipeline and tables return to their defaults, and ``tload_ack``
        falls. ``dac_code`` is 0 from the third lane_clk edge after the port falls to
-       the third edge after it rises, then the idle code (0x20) until the FIFO has
-       primed.
+       the third edge after it rises, which launches the idle code (0x20), and the
+       idle code follows until the FIFO has primed.
      - the FIFO write side stops and discards host words without a flag, with
        ``cap_valid`` at 0. ``tload_ack`` stays low.
      - the write side takes host words from two or three core_clk edges after the

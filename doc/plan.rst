@@ -667,8 +667,8 @@ read pointer equally late, and in simulation it sees 7 to 9 words of 16 in stead
 traffic. Eight words would report full at the first start (R1). Sixteen words, the
 next size with Gray pointers, leave seven words of margin on the write side and
 four on the read side. Since the two clocks have the same frequency, the residence
-stays put between resets. After an overflow the FIFO stays nearly full, so a lane
-reset is needed to re-centre it.
+stays put between resets and clock stops. After an overflow the FIFO stays nearly
+full, so a lane reset is needed to re-centre it.
 
 Port budgets
 ------------
